@@ -1,0 +1,495 @@
+Pumori-DPDA interface
+=====================
+
+Pumori-DPDA is controlled entirely over its packet link. You write its
+configuration registers, arm a capture, start an update and read back the
+coefficients, all as packets of 64-bit words on ``fabric_clk``. The capture
+streams arrive on ``compute_clk`` from the abutting datapath. This document
+gives everything that you see at the ports, fully enough to verify the block
+from it. The algorithm and number formats are in the plan (doc/plan.rst).
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Meaning
+   * - ``compute_clk``
+     - in
+     - 1
+     - 
+     - west
+     - Compute clock, 740.7 ps
+   * - ``compute_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - Compute reset, active low
+   * - ``fabric_clk``
+     - in
+     - 1
+     - 
+     - south
+     - Fabric clock, 2 ns, asynchronous to ``compute_clk``
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - Fabric reset, active low
+   * - ``cap_fb_valid``
+     - in
+     - 1
+     - compute
+     - west
+     - PA feedback sample valid
+   * - ``cap_fb_data``
+     - in
+     - 32
+     - compute
+     - west
+     - PA feedback sample, I in bits 15:0, Q in bits 31:16
+   * - ``cap_pd_valid``
+     - in
+     - 1
+     - compute
+     - west
+     - Predistorter output sample valid
+   * - ``cap_pd_data``
+     - in
+     - 32
+     - compute
+     - west
+     - Predistorter output sample, I in bits 15:0, Q in bits 31:16
+   * - ``link_in_valid``
+     - in
+     - 1
+     - fabric
+     - south
+     - Inbound word valid
+   * - ``link_in_data``
+     - in
+     - 64
+     - fabric
+     - south
+     - Inbound word
+   * - ``link_in_ready``
+     - out
+     - 1
+     - fabric
+     - south
+     - Inbound word accepted when valid and ready are both high
+   * - ``link_out_valid``
+     - out
+     - 1
+     - fabric
+     - south
+     - Outbound word valid
+   * - ``link_out_data``
+     - out
+     - 64
+     - fabric
+     - south
+     - Outbound word
+   * - ``link_out_ready``
+     - in
+     - 1
+     - fabric
+     - south
+     - Outbound word taken when valid and ready are both high
+   * - ``scan_en``
+     - in
+     - 1
+     - 
+     - south
+     - Scan shift enable, held low in functional operation
+   * - ``scan_in``
+     - in
+     - 16
+     - 
+     - south
+     - Scan chain inputs, chains 0 to 14 on ``compute_clk``, chain 15 on ``fabric_clk``
+   * - ``scan_out``
+     - out
+     - 16
+     - 
+     - south
+     - Scan chain outputs
+
+Samples are two's complement. Every port is sampled or driven on the rising
+edge of its clock. Once ``link_out_valid`` is high it stays high, with the word
+unchanged, until the word is taken. ``link_in_ready`` can fall and rise at any
+time, and a word is accepted only in a cycle with both ``link_in_valid`` and
+``link_in_ready`` high.
+
+The block is built with ``LANES`` correlator lanes (8 unless stated). The
+parameter changes only the update time.
+
+Packets
+-------
+
+Every packet is a header word followed by ``LEN`` payload words. The header
+holds the opcode in bits 63:56, ``LEN`` in bits 55:48 and an argument in bits
+47:0. Words of one packet need not be back to back.
+
+Inbound packets
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - LEN
+     - Argument and payload
+     - Action
+   * - 0x01
+     - WRITE
+     - 0 to 255
+     - Each payload word writes one register: address in bits 63:48, value
+       in bits 31:0
+     - Writes registers. No reply.
+   * - 0x02
+     - CAPTURE
+     - 0
+     - none
+     - Arms a capture. CAPTURE_DONE follows when it completes.
+   * - 0x03
+     - UPDATE
+     - 0
+     - none
+     - Starts an update. COEFFS and UPDATE_DONE follow, or PIVOT_ERROR.
+   * - 0x04
+     - READ
+     - 0
+     - Memory select in bits 47:40, word address in bits 15:0
+     - Replies with READ_DATA.
+   * - 0x05
+     - STATUS
+     - 0
+     - none
+     - Replies with STATUS_REPLY.
+
+Any other opcode is answered with BAD_COMMAND. The block always takes ``LEN``
+payload words after a header, whatever the opcode, and ignores payload words
+that the opcode does not use. A WRITE to an address that is not in the
+register table is ignored.
+
+Outbound packets
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Name
+     - LEN
+     - Argument and payload
+   * - 0x81
+     - STATUS
+     - 0
+     - Event code in bits 47:40, flags in bits 39:32, pivot index in bits
+       31:24, update cycles in bits 23:0
+   * - 0x82
+     - COEFFS
+     - 32
+     - Argument zero. Payload word i holds coefficient i, real part in bits
+       31:0 and imaginary part in bits 63:32, both FP32.
+   * - 0x83
+     - READ_DATA
+     - 2
+     - Argument echoes the READ argument. Payload word 0 holds bits 63:0 of
+       the memory word, word 1 holds bits 127:64, with bits beyond the
+       memory's width zero.
+
+Coefficient i multiplies basis function i = 8b + m, branch b (order 2b + 1)
+delayed by m samples.
+
+.. list-table:: Status events
+   :header-rows: 1
+
+   * - Code
+     - Event
+     - Sent
+   * - 0x00
+     - STATUS_REPLY
+     - in reply to STATUS
+   * - 0x01
+     - CAPTURE_DONE
+     - when a capture has stored 2,048 samples of both streams
+   * - 0x02
+     - UPDATE_DONE
+     - right after the COEFFS packet of a successful update
+   * - 0x03
+     - PIVOT_ERROR
+     - when an update stops at a bad pivot
+   * - 0x04
+     - BUSY
+     - in reply to a CAPTURE, UPDATE or READ that is refused because the
+       block is busy
+   * - 0x05
+     - NO_CAPTURE
+     - in reply to an UPDATE when no complete capture is stored
+   * - 0x06
+     - BAD_COMMAND
+     - in reply to an unknown opcode
+   * - 0x07
+     - ABORTED
+     - after an outbound packet that a compute reset cut short
+
+The update-cycle field is the length of the update in ``compute_clk`` cycles
+for UPDATE_DONE and PIVOT_ERROR, and zero otherwise. The pivot index is the
+column at which the factorization stopped for PIVOT_ERROR, and zero otherwise.
+
+.. list-table:: Status flags (bits 39:32)
+   :header-rows: 1
+
+   * - Bit
+     - Flag
+     - Set
+   * - 0
+     - capture running
+     - from CAPTURE until CAPTURE_DONE is queued
+   * - 1
+     - capture stored
+     - from CAPTURE_DONE until the next CAPTURE or compute reset
+   * - 2
+     - update running
+     - from UPDATE until its result is queued
+   * - 3
+     - coefficients valid
+     - from a successful update until the next UPDATE or compute reset
+   * - 4
+     - coefficients unsent
+     - while a COEFFS packet is queued or partly sent
+
+The flags are sampled when the packet is queued. ABORTED carries zero flags.
+
+Registers
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x0000
+     - SKIP_FB
+     - 15:0
+     - 0
+     - Valid feedback samples dropped after CAPTURE before storing
+   * - 0x0001
+     - SKIP_PD
+     - 15:0
+     - 0
+     - Valid predistorter samples dropped after CAPTURE before storing
+   * - 0x0002
+     - LAMBDA
+     - 31:0
+     - 0
+     - Regularization, FP32, added to every diagonal entry
+
+Registers sit in the compute domain and are reset by ``compute_rst_n``. A
+capture takes SKIP_FB and SKIP_PD when it is armed, and an update takes LAMBDA
+when it starts, so a WRITE while either runs changes only the next one.
+Registers cannot be read back.
+
+Capture
+-------
+
+After CAPTURE the block drops the first SKIP_FB samples with
+``cap_fb_valid`` high and stores the next 2,048 at addresses 0 to 2047 of the
+feedback memory. The predistorter stream is handled in the same way with
+SKIP_PD, independently. A sample is counted if it comes at least 20 ns after
+the last word of the CAPTURE packet is accepted on the link. Which earlier
+samples are counted is not specified, so hold the valid inputs low for that
+time. Samples are not stored outside a capture, and never while the compute
+domain is in reset. CAPTURE_DONE is queued when both streams
+are complete.
+
+Update
+------
+
+An update reads the stored capture and does not change it, so you can run
+several updates on one capture. It forms the basis, the correlations, the
+Gram matrix and the right-hand side, adds LAMBDA to the diagonal, factors the
+matrix and solves for the coefficients, as the plan gives bit for bit. On
+success it sends COEFFS and then UPDATE_DONE. If a pivot is bad it stops
+there, sends PIVOT_ERROR, and leaves the previous coefficients in place, with
+the coefficients-valid flag clear.
+
+The update length is counted from the ``compute_clk`` cycle in which the
+command is accepted to the cycle in which the coefficients and the status are
+final. It is at most 22,000 + 336,000 / ``LANES`` cycles, which is 64,000 with
+eight lanes.
+
+Requests that meet
+------------------
+
+The compute domain takes one command at a time, in arrival order. A command
+that needs a reply is held, and the link behind it stalls, until its reply
+can be queued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - While
+     - Outcome
+   * - CAPTURE
+     - a capture or an update runs
+     - BUSY, nothing changes
+   * - UPDATE
+     - a capture or an update runs, or coefficients are unsent
+     - BUSY, nothing changes
+   * - UPDATE
+     - no capture is stored
+     - NO_CAPTURE
+   * - READ
+     - a capture or an update runs
+     - BUSY
+   * - READ
+     - coefficients are unsent
+     - served, after the COEFFS packet
+   * - WRITE
+     - a capture or an update runs
+     - taken, used by the next capture or update
+   * - STATUS
+     - any time
+     - served
+   * - ``cap_*_valid``
+     - no capture runs
+     - ignored
+
+Outbound packets are never interleaved. COEFFS is always followed directly by
+its UPDATE_DONE. Between other packets that wait at the same time the order is
+free, and replies keep the order of their commands.
+
+Memory read path
+----------------
+
+READ returns one word of an internal memory. It is meant for test and bring-up.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Select
+     - Memory
+     - Words
+     - Width
+     - Contents
+   * - 0
+     - feedback
+     - 2048
+     - 39
+     - branch 0 (order 1), u0(n) at address n
+   * - 1
+     - predistorter output
+     - 2048
+     - 39
+     - t(n) at address n
+   * - 2 to 4
+     - basis
+     - 2048
+     - 39
+     - branches 1 to 3 (orders 3, 5, 7) after an update
+   * - 5
+     - correlations
+     - 256
+     - 128
+     - correlation k at address k, for k = 0 to 153
+   * - 6 to 9
+     - matrix banks 0 to 3
+     - 256
+     - 64
+     - the factored matrix and the vectors, as below
+   * - 10, 11
+     - head and tail copies
+     - 128
+     - 64
+     - word 8b + i holds u_b(i) in bits 31:0 and u_b(2041 + i) in bits 63:32
+
+Stream words hold the sample in bits 31:0 and zero in bits 38:32. A
+correlation word holds the real part in bits 47:0 and the imaginary part in
+bits 95:48, both 48-bit two's complement. The order of correlations is given
+in the plan. Addresses beyond the table read unspecified data, and so does a
+memory before the step that writes it.
+
+After a successful update matrix bank i mod 4 holds, for row i:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Word
+   * - 32 (i div 4) + j, j < i
+     - L[i][j]
+   * - 32 (i div 4) + i
+     - D[i] in bits 31:0, zero in bits 63:32
+   * - 8 + (i div 4)
+     - right-hand side r[i]
+   * - 16 + (i div 4)
+     - coefficient c[i]
+   * - 24 + (i div 4)
+     - pivot reciprocal 1 / D[i] in bits 31:0, zero in bits 63:32
+
+Complex words hold the real part in bits 31:0 and the imaginary part in bits
+63:32. After a PIVOT_ERROR the bank contents are unspecified except for the
+coefficients, which are unchanged.
+
+Resets
+------
+
+Both resets are asynchronous in assertion and must be held low for at least
+16 ns. They can be applied alone or together, in any order.
+
+While either reset is low, and until both domains are out of reset and have
+exchanged a ready flag, the link is closed: ``link_in_ready`` is low, both link
+FIFOs are empty, and nothing that was in them is delivered. The link reopens
+at most 16 ``fabric_clk`` cycles after the later reset rises, with the
+compute clock running.
+
+.. list-table::
+   :header-rows: 1
+
+   * - In flight
+     - ``compute_rst_n`` alone
+     - ``fabric_rst_n`` alone
+   * - capture
+     - abandoned, no capture stored
+     - continues
+   * - update
+     - abandoned, coefficients invalid
+     - continues, and its packets are sent once the link reopens
+   * - inbound packet
+     - words already accepted are lost, and the rest of the packet is
+       dropped when it arrives
+     - lost, and the block expects a header once the link reopens
+   * - outbound packet
+     - the rest of the packet is sent as zero words, then ABORTED
+     - abandoned, the block starts the next packet with a header
+   * - registers
+     - reset
+     - kept
+
+``link_out_valid`` is low while ``fabric_rst_n`` is low. A compute reset that
+cuts an outbound packet causes exactly one ABORTED packet. A packet that was
+queued but not started when a compute reset came is lost without ABORTED.
+
+Scan
+----
+
+With ``scan_en`` high every register except the reset synchronizers shifts,
+no memory is accessed and every clock gate is open. Chains 0 to 14 run on
+``compute_clk`` and chain 15 on ``fabric_clk``, with the chain lengths given
+in the plan. Scan chains end on plain registers, never on a synchronizer.

@@ -1,0 +1,356 @@
+Pumori-DPDA plan
+================
+
+Pumori-DPDA computes new predistorter coefficients for one transmit chain of
+a radio unit. It captures 2,048 aligned samples of PA feedback and
+predistorter output, forms a memory-polynomial basis of four odd orders
+(1, 3, 5, 7) by eight taps, builds the 32 x 32 complex Hermitian Gram matrix
+and its 32-entry right-hand side, adds a regularization to the diagonal,
+factors the matrix as L D L^H and solves for 32 complex coefficients. It is
+one flat ASAP7 macro with twelve SRAMs, closed at 1.35 GHz. The chip carries
+four copies, one beside each transmit chain.
+
+This document is the specification. The ports, packets and registers are in
+doc/interface.rst. The C model in tests/model/ follows this document bit for
+bit, and the testbench checks the RTL against the model's results.
+
+Algorithm
+---------
+
+Let x(n) be the stored feedback sample and t(n) the stored predistorter
+output, n = 0 to 2047. Branch b (b = 0 to 3, order 2b + 1) is u_b(n), with
+u_0(n) = x(n). Basis function i = 8b + m is u_b(n - m), m = 0 to 7. The
+regression window is n = 7 to 2047 (2,041 terms), so every tap is defined.
+
+Gram entry G[(a,p),(b,q)] is the sum over the window of
+conj(u_a(n - p)) u_b(n - q), and right-hand-side entry r[(a,m)] is the sum
+over the window of conj(u_a(n - m)) t(n).
+
+Basis
+~~~~~
+
+All values are 16-bit I and Q. rnd(v, s) divides v by 2^s and rounds to
+nearest with ties away from zero, so for v >= 0 it is (v + 2^(s-1)) >> s and
+for v < 0 it is -((-v + 2^(s-1)) >> s). sat16 clips to -32768 to 32767.
+
+.. code-block:: none
+
+   p(n)       = I(n)^2 + Q(n)^2                  of u_0, unsigned 32-bit
+   g(n)       = min(32767, rnd(p(n), 16))
+   u_b+1.I(n) = sat16(rnd(u_b.I(n) * g(n), 14))  for b = 0, 1, 2
+   u_b+1.Q(n) = sat16(rnd(u_b.Q(n) * g(n), 14))
+
+g is |x|^2 / 2 in Q15, so each branch is the one below it times |x|^2 with
+full scale at 2^15. Both clips are reached by full-scale samples: g clips
+only when I = Q = -32768, and a branch clips whenever its value would exceed
+the 16-bit range.
+
+Correlations
+~~~~~~~~~~~~
+
+A base lag correlation is the entry at the head of a diagonal,
+R_ab(d) = G[(a,d),(b,0)], the sum over n = 7 to 2047 of
+conj(u_a(n - d)) u_b(n). The right-hand side is the same sum with t(n) in
+place of u_b(n). All sums are exact in 48-bit two's complement, real and
+imaginary parts apart. A product is at most 2^31 in magnitude, and 2,041 of
+them need 43 bits.
+
+The 154 correlations are grouped by their delayed stream A = u_a. Correlation
+address k runs through the groups a = 0 to 3 in turn. Within group a, it
+runs through B = u_0 to u_3, with lags d = 0 to 7 for b >= a and d = 1 to 7
+for b < a, and then through the right-hand side (B = t) with lags 0 to 7.
+Groups 0 to 3 hold 40, 39, 38 and 37 jobs, at addresses 0 to 39, 40 to 78,
+79 to 116 and 117 to 153.
+
+Fill
+~~~~
+
+Down a diagonal the entries follow from the head by adding the product of the
+two head samples that enter the window and removing the two tail samples that
+leave it:
+
+.. code-block:: none
+
+   G[(a,d+j),(b,j)] = G[(a,d+j-1),(b,j-1)]
+                      + conj(u_a(7-d-j)) u_b(7-j)
+                      - conj(u_a(2048-d-j)) u_b(2048-j)       j = 1 .. 7-d
+
+The recursion is exact in 48 bits. Head sample i and tail sample 2041 + i of
+one branch are always used together, so one 64-bit word holds both.
+
+Correlation R_ab(d) with b > a is the head of an upper diagonal. The fill unit
+walks it the same way and stores the conjugate of each entry at the mirrored
+lower position. Each of the 528 lower-triangle entries is written exactly
+once, and so is each of the 32 right-hand-side entries.
+
+An entry is converted to FP32 as v x 2^-30, where v is the 48-bit integer
+rounded to 24 significant bits, to nearest with ties to even. Zero converts to
++0. The real and imaginary parts are converted apart.
+
+FP32 arithmetic
+~~~~~~~~~~~~~~~
+
+Solver operations are IEEE 754 single-precision adds, subtracts and
+multiplies, each rounded to nearest with ties to even, never fused, with
+these rules:
+
+* A subnormal input is taken as a zero of its sign.
+* A result whose magnitude, after rounding with an unbounded exponent, is
+  below 2^-126 is replaced by a zero of its sign.
+* A result whose magnitude after rounding is 2^128 or more is an infinity of
+  its sign.
+* An exact zero sum is +0, except that (-0) + (-0) is -0.
+* Any NaN input, infinity minus infinity and zero times infinity give the NaN
+  0x7FC00000.
+
+Solver
+~~~~~~
+
+The solver works in place on the lower triangle A, with A[i][j] complex for
+j < i and only the real part kept on the diagonal. Every operation below is one
+FP32 operation, in the order written.
+
+.. code-block:: none
+
+   for i in 0..31:          A[i][i] = A[i][i] + LAMBDA
+   for k in 0..31:
+       d = A[k][k]
+       stop with PIVOT_ERROR k unless d > 0 and d is finite
+       s = recip(d);  D[k] = d
+       for i in k+1..31:    v[i] = A[i][k]
+                            L[i][k].re = v[i].re * s;  L[i][k].im = v[i].im * s
+       for j in k+1..31, for i in j..31:
+           pr = (L[i][k].re * v[j].re) + (L[i][k].im * v[j].im)
+           pi = (L[i][k].im * v[j].re) - (L[i][k].re * v[j].im)
+           A[i][j].re = A[i][j].re - pr
+           A[i][j].im = A[i][j].im - pi          (not for i = j)
+
+   y = r
+   for k in 0..31, for i in k+1..31:
+       qr = (L[i][k].re * y[k].re) - (L[i][k].im * y[k].im)
+       qi = (L[i][k].re * y[k].im) + (L[i][k].im * y[k].re)
+       y[i].re = y[i].re - qr;  y[i].im = y[i].im - qi
+   for i in 0..31:          c[i] = (y[i].re * s[i], y[i].im * s[i])
+   for k in 31..0, for i in 0..k-1:
+       qr = (L[k][i].re * c[k].re) + (L[k][i].im * c[k].im)
+       qi = (L[k][i].re * c[k].im) - (L[k][i].im * c[k].re)
+       c[i].re = c[i].re - qr;  c[i].im = c[i].im - qi
+
+Here s[i] is the reciprocal of column i's pivot. Each element takes its
+updates in increasing k during the factorization and forward substitution,
+and in decreasing k during the back substitution. Any schedule that keeps
+that order per element gives the same bits.
+
+The reciprocal starts from a seed table and takes two Newton steps. For
+d = 1.f x 2^E, with f the 23-bit fraction, the table index is t = f[22:16]
+and the table entry is
+
+.. code-block:: none
+
+   T[t] = floor((262144 + (257 + 2t)) / (2 (257 + 2t))) - 256
+
+which rounds 256 (2 / (1 + (t + 0.5) / 128) - 1) to the nearest integer. The
+seed is (1 + T[t] / 256) x 2^(-E-1), built as an exponent field of 253 minus
+d's exponent field and a fraction of T[t] followed by 15 zeros. If that
+exponent field would be below 1, the seed is +0. Each Newton step computes
+e = d * x, then h = 2 - e, then x = x * h.
+
+A pivot that is zero, negative, infinite or NaN stops the update. The
+coefficients then keep their previous values, PIVOT_ERROR reports the column,
+and the coefficients-valid flag is cleared.
+
+Update sequence
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Unit
+     - Work
+     - Cycles, 8 lanes
+   * - 1
+     - basis generator
+     - reads the feedback memory once, writes branches 1 to 3, then copies
+       the heads and tails of all four branches into both head and tail
+       memories
+     - about 2,150
+   * - 2
+     - correlator lanes
+     - 20 passes over the window, each one delayed stream A and up to eight
+       (B, lag) jobs
+     - about 20 x 2,075
+   * - 3
+     - fill unit
+     - walks every diagonal, one entry a cycle, converts to FP32, writes the
+       lower triangle and the right-hand side
+     - about 800
+   * - 4
+     - LDL solver
+     - regularization, factorization, forward substitution, scaling, back
+       substitution
+     - about 9,500, derived below
+   * - 5
+     - control
+     - queues COEFFS and UPDATE_DONE
+     - not counted
+
+The bound for L lanes is 22,000 + 336,000 / L cycles, 64,000 at eight lanes.
+
+Pass schedule
+~~~~~~~~~~~~~
+
+A pass takes up to L consecutive jobs of one group, so the pass count is the
+sum over the four groups of ceil(jobs / L).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+   * - Passes
+     - 53
+     - 40
+     - 32
+     - 28
+     - 24
+     - 20
+     - 20
+     - 16
+   * - Estimate (cycles)
+     - 122,000
+     - 95,300
+     - 78,700
+     - 70,400
+     - 62,100
+     - 53,900
+     - 53,900
+     - 45,600
+   * - Bound (cycles)
+     - 134,000
+     - 106,000
+     - 89,200
+     - 78,000
+     - 70,000
+     - 64,000
+     - 59,333
+     - 55,600
+
+The estimate is 12,450 cycles outside the passes plus 2,070 a pass. L
+consecutive jobs span at most two B streams for L up to 8 and three above,
+so a pass reads A and at most three B streams at one address, and a per-pass
+table gives each lane its B select and lag.
+
+A lane computes conj(A(n - d)) B(n) with one complex 16 x 16 multiply and two
+48-bit accumulators, cleared at pass start. The lag delay line holds A(n) to
+A(n - 7) and is shared by all lanes. Lanes without a job in a pass have their
+multipliers and accumulators clock-gated. Sums leave through an unload shift
+chain at pass end, overlapped with the next pass, on the ungated clock.
+
+Solver cycles
+~~~~~~~~~~~~~
+
+The solver has one pipelined complex multiply-subtract datapath and a
+reciprocal unit, and issues one element a cycle. The factorization issues
+5,456 updates and 496 scalings, the forward substitution 496 updates, the
+scaling 32 and the back substitution 496, 6,976 in all. Each column waits for
+its pivot reciprocal (about 30 cycles) and for the pipeline to drain (about
+15 cycles) before the next column, about 2,400 cycles over the three sweeps,
+and the regularization takes about 50. That gives about 9,500 cycles.
+
+The pivot column (v and L) and the vectors y and c are held in registers, so
+the banks see at most one streamed read and one write a cycle. A read that
+would meet the write in the same bank waits one cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Macro
+     - Contents
+     - Written by
+     - Read by
+   * - 5
+     - fakeram7_2048x39
+     - feedback (u_0), predistorter output (t), branches u_1 to u_3
+     - capture writer, basis generator
+     - basis generator, lanes, read path
+   * - 1
+     - fakeram_256x128
+     - 154 correlations
+     - lanes
+     - fill unit, read path
+   * - 4
+     - fakeram_256x64
+     - matrix banks: A (then L and D), r, c and pivot reciprocals
+     - fill unit, solver
+     - solver, control, read path
+   * - 2
+     - fakeram7_128x64
+     - identical copies of the 28 head and tail words
+     - basis generator
+     - fill unit, read path
+
+The memory maps are in doc/interface.rst. Every macro is single-port with a
+one-cycle read. Its read data are valid only in the cycle after an enabled
+access. The project's behavioural models (tests/models/) replace the word on
+a write, return the old word on a read during a write and give X in a cycle
+without an access. Each macro sits behind a wrapper that forces its chip
+enable and write enable low while ``scan_en`` is high.
+
+Clocks, resets and modes
+------------------------
+
+``compute_clk`` (740.7 ps) runs everything but the link interface.
+``fabric_clk`` (2 ns) runs the link, the packet framing and one side of two
+asynchronous FIFOs of eight 64-bit words, with Gray-coded pointers through
+two-flop synchronizers. The clocks are asynchronous.
+
+Each reset pin is synchronized in both domains by an
+asynchronous-assert, synchronous-release synchronizer. Either pin closes the
+link at once. Both FIFOs are cleared on both sides while either reset is
+seen, and the link reopens only after both domains are out of reset and have
+exchanged a ready flag. Packet framing, the word count of the packet in
+flight each way, lives on the fabric side and is reset only by
+``fabric_rst_n``.
+
+The minimum reset length of 16 ns covers the round trip that clears the link:
+the synchronizer in the other domain asserts at once, and the FIFO clear must
+then be seen by the fabric side (three ``fabric_clk`` cycles), the compute
+side (three ``compute_clk`` cycles) and the fabric side again before the
+ready flag can fall. That is 3 x 2 + 3 x 0.74 + 3 x 2 = 14.2 ns.
+
+Apart from those synchronizers all logic uses a synchronous reset, because
+ASAP7 scan flops have no asynchronous reset. Clock gates are the kit's ICG
+behind a wrapper, with the test enable on ``scan_en`` and the synchronized
+reset ORed into every enable, so a reset reaches registers behind a closed
+gate. There is exactly one gating level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``compute_clk``
+     - ``fabric_clk``
+     - ``scan_en``
+   * - ``func``
+     - 740.7 ps
+     - 2 ns
+     - 0
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - 1
+
+Fifteen scan chains run on ``compute_clk`` and one on ``fabric_clk``. No
+chain ends on a synchronizer's first stage.
