@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each row is a fault that
+they showed with a failing case. The fix is now part of the plan, and the last
+column names the test or run that covers it and whether that has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one stream pair a pass, seven lanes need 34 passes (about 82,500
+       cycles against a bound of 70,000), six need 94,950 against 78,000,
+       and lanes 9 and 10 never work.
+     - serious
+     - Passes are grouped by the delayed stream A. Each lane takes its own B
+       select and lag from a per-pass table, and a pass reads A and up to
+       three B streams. Passes are 53, 40, 32, 28, 24, 20, 20 and 16 for
+       3 to 10 lanes.
+     - Bench run ``workload`` (``bench_update_cycles`` at eight lanes) and
+       the lane-count simulation at 3, 7 and 10 lanes (tests/lanes).
+   * - R2
+     - The kit's SRAM models OR each write into the old word, so L written
+       over A reads back wrong and a second capture ORs onto the first.
+     - serious
+     - The project's own model of each of the four macros replaces the word
+       on a write, returns the old word on a read during a write and gives X
+       without an access. The models are named in the sign-off configuration
+       and used in every simulation.
+     - Bench run with two captures of different data and two updates, each
+       checked bit for bit, with L and D read back.
+   * - R3
+     - A compute reset just after a fabric edge lets ``link_in_ready`` accept
+       words that the cleared FIFO drops, a cleared Gray pointer shows a
+       non-empty FIFO, and a cut packet misframes the link.
+     - serious
+     - Reset synchronizers in both domains close the link at once, both FIFO
+       sides clear while either reset is seen, and the link reopens after a
+       ready exchange. Framing on the fabric side drops the rest of a cut
+       inbound packet and pads a cut outbound packet, then sends ABORTED.
+     - Bench runs with each reset alone in mid-traffic, swept over a
+       transfer between the clocks, both together at the minimum length from
+       a random start, and an access in the first cycle after each reset.
+   * - R4
+     - An ICG near a group root with no matched delay on free branches gives
+       about 75 ps of skew, nested gates give about 390 ps of insertion, and
+       a macro clock pin on a shared leaf lands 35 ps late.
+     - serious
+     - One gating level at a fixed depth, no register behind two gates, a
+       matched buffer on each free group, a leaf buffer for each macro clock
+       pin, and arrivals measured per group after the tree is built.
+     - The insertion and skew script at SS and FF after the clock tree and
+       after routing (not yet run).
+   * - R5
+     - The band below the stream row, with the whole east column in it,
+       starts at 65% and rises to 70 to 80% after repair, while the north
+       band is nearly empty.
+     - serious
+     - The correlation memory, both head and tail memories and the fill unit
+       stand in the strip east of the stream row, so the band below starts
+       near 50%.
+     - The first placement run, with utilization by region.
+   * - R6
+     - An 8-lag pass followed by a 7-lag pass gates lane 0 while the previous
+       pass's sums still shift out.
+     - minor
+     - The unload registers stay on the ungated clock. Only multipliers and
+       accumulators are gated.
+     - Bench run ``workload``, with all 154 correlations read back.
+   * - R7
+     - ``link_out_ready`` low in the middle of a COEFFS packet lets the next
+       update overwrite the coefficients being sent.
+     - minor
+     - An UPDATE is refused with BUSY while a COEFFS packet is unsent.
+     - Bench run that holds ``link_out_ready`` low across an UPDATE.
+   * - R8
+     - A 740 ps crossing bound with ``-ignore_clock_latency`` leaves launch
+       skew out, so a synchronizer can see a Gray value that never existed.
+     - minor
+     - Pointer and FIFO-word paths get ``set_max_delay`` of 600 ps.
+     - Sign-off checks sdc and constrained.
+   * - R9
+     - No map onto four single-port banks serves a right-looking update's
+       two reads and one write a cycle.
+     - minor
+     - The pivot column, y and c are held in registers, so the banks see one
+       streamed read and one write a cycle, and a read that meets the write
+       in one bank waits a cycle.
+     - The workload's update cycle count and the plan's derivation of the
+       solver cycles.
+   * - R10
+     - A synchronous reset during a pass leaves an idle lane's gated
+       pipeline unchanged.
+     - minor
+     - The synchronized reset is ORed into every gate enable.
+     - Bench run that resets the compute domain during a pass with an idle
+       lane, then checks a full update, and gate-level runs from all ones.
+   * - R11
+     - The macro area is 21,871 um2 from the LEF outlines, the logic budget
+       is about 550 ps, not 680, and the clock root belongs on the spine.
+     - minor
+     - The core is sized as (cells + macros + taps) / 0.62, stages are
+       planned for 550 ps, and the west pins stand level with the spine.
+     - The utilization script and placed timing at SS.
