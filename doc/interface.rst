@@ -441,7 +441,8 @@ After a successful update matrix bank i mod 4 holds, for row i:
    * - 16 + (i div 4)
      - coefficient c[i]
    * - 24 + (i div 4)
-     - pivot reciprocal 1 / D[i] in bits 31:0, zero in bits 63:32
+     - pivot reciprocal s[i] from the plan's reciprocal unit in bits 31:0,
+       zero in bits 63:32
 
 Complex words hold the real part in bits 31:0 and the imaginary part in bits
 63:32. After a PIVOT_ERROR the bank contents are unspecified except for the

@@ -80,7 +80,8 @@ one branch are always used together, so one 64-bit word holds both.
 
 Correlation R_ab(d) with b > a is the head of an upper diagonal. The fill unit
 walks it the same way and stores the conjugate of each entry at the mirrored
-lower position. Each of the 528 lower-triangle entries is written exactly
+lower position. The conjugate is taken on the 48-bit integer, before the
+conversion, so an imaginary part of zero is stored as +0. Each of the 528 lower-triangle entries is written exactly
 once, and so is each of the 32 right-hand-side entries.
 
 An entry is converted to FP32 as v x 2^-30, where v is the 48-bit integer
@@ -99,7 +100,8 @@ these rules:
   below 2^-126 is replaced by a zero of its sign.
 * A result whose magnitude after rounding is 2^128 or more is an infinity of
   its sign.
-* An exact zero sum is +0, except that (-0) + (-0) is -0.
+* An exact zero sum is +0, except that (-0) + (-0) is -0. A subtraction
+  a - b is the sum a + (-b).
 * Any NaN input, infinity minus infinity and zero times infinity give the NaN
   0x7FC00000.
 
@@ -136,7 +138,7 @@ FP32 operation, in the order written.
        qi = (L[k][i].re * c[k].im) - (L[k][i].im * c[k].re)
        c[i].re = c[i].re - qr;  c[i].im = c[i].im - qi
 
-Here s[i] is the reciprocal of column i's pivot. Each element takes its
+Here s[i] is the value s of column i, the reciprocal of its pivot. Each element takes its
 updates in increasing k during the factorization and forward substitution,
 and in decreasing k during the back substitution. Any schedule that keeps
 that order per element gives the same bits.
@@ -154,6 +156,13 @@ seed is (1 + T[t] / 256) x 2^(-E-1), built as an exponent field of 253 minus
 d's exponent field and a fraction of T[t] followed by 15 zeros. If that
 exponent field would be below 1, the seed is +0. Each Newton step computes
 e = d * x, then h = 2 - e, then x = x * h.
+
+The result is not always the correctly rounded reciprocal. Over every
+fraction it is exact for 59% of values and at most 2 ulp off for the rest.
+A pivot of about 2^125 or more gets a reciprocal of +0, because the seed or
+the first step falls below the normal range. Such a pivot passes the pivot
+test and gives zero coefficients. It needs a LAMBDA of that size, because a
+converted Gram entry stays below 2^13.
 
 A pivot that is zero, negative, infinite or NaN stops the update. The
 coefficients then keep their previous values, PIVOT_ERROR reports the column,

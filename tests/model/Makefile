@@ -1,0 +1,40 @@
+# Reference model and test cases
+
+BUILD ?= $(abspath ../../build/model)
+CASES ?= $(abspath ../cases)
+CASE_NAMES := pa_nominal pa_second full_scale zero_pivot late_pivot
+
+CC := gcc
+CFLAGS := -O2 -std=c11 -Wall -Wextra -ffp-contract=off
+
+.PHONY: all cases expect check clean
+
+all: expect check
+
+$(BUILD):
+	mkdir -p $@
+
+$(BUILD)/dpda_model: model_main.c dpda_model.c fp32.c dpda_model.h fp32.h | $(BUILD)
+	$(CC) $(CFLAGS) -o $@ model_main.c dpda_model.c fp32.c
+
+$(BUILD)/make_cases: make_cases.c dpda_model.c fp32.c dpda_model.h fp32.h | $(BUILD)
+	$(CC) $(CFLAGS) -o $@ make_cases.c dpda_model.c fp32.c -lm
+
+$(BUILD)/fp32_check: fp32_check.c fp32.c fp32.h | $(BUILD)
+	$(CC) $(CFLAGS) -o $@ fp32_check.c fp32.c
+
+# Regenerate the inputs, then the expected results of every case
+cases: $(BUILD)/make_cases
+	for name in $(CASE_NAMES); do mkdir -p $(CASES)/$$name; done
+	$(BUILD)/make_cases $(CASES)
+	$(MAKE) expect
+
+# Rewrite only the expected results from the committed inputs
+expect: $(BUILD)/dpda_model
+	for name in $(CASE_NAMES); do $(BUILD)/dpda_model $(CASES)/$$name || exit 1; done
+
+check: $(BUILD)/fp32_check
+	$(BUILD)/fp32_check
+
+clean:
+	rm -rf $(BUILD)
