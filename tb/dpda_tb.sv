@@ -1,0 +1,600 @@
+// Adaptation engine testbench
+`timescale 1ns/1ps
+
+module dpda_tb;
+
+  localparam real FABRIC_HALF_NS = 1.0;
+  localparam real RESET_MIN_NS = 16.0;
+  localparam real WATCHDOG_NS = 600000.0;
+
+  // Compute reset point inside pass 9, the seven-job pass of group 1 at eight lanes
+  localparam int BASIS_CYCLES = 2150;
+  localparam int PASS_CYCLES = 2070;
+  localparam int IDLE_LANE_PASS = 9;
+
+  logic        compute_clk;
+  logic        compute_rst_n;
+  logic        fabric_clk;
+  logic        fabric_rst_n;
+  logic        cap_fb_valid;
+  logic [31:0] cap_fb_data;
+  logic        cap_pd_valid;
+  logic [31:0] cap_pd_data;
+  logic        link_in_valid;
+  logic [63:0] link_in_data;
+  logic        link_in_ready;
+  logic        link_out_valid;
+  logic [63:0] link_out_data;
+  logic        link_out_ready;
+  logic        scan_en;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  real         compute_period_ns;
+  string       test_name;
+  int unsigned seed_value;
+  int          probe_tag;
+  int          sweep_steps;
+  int          cut_words;
+
+  dpda dut (
+    .compute_clk    (compute_clk),
+    .compute_rst_n  (compute_rst_n),
+    .fabric_clk     (fabric_clk),
+    .fabric_rst_n   (fabric_rst_n),
+    .cap_fb_valid   (cap_fb_valid),
+    .cap_fb_data    (cap_fb_data),
+    .cap_pd_valid   (cap_pd_valid),
+    .cap_pd_data    (cap_pd_data),
+    .link_in_valid  (link_in_valid),
+    .link_in_data   (link_in_data),
+    .link_in_ready  (link_in_ready),
+    .link_out_valid (link_out_valid),
+    .link_out_data  (link_out_data),
+    .link_out_ready (link_out_ready),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  dpda_tb_host host (
+    .compute_clk    (compute_clk),
+    .fabric_clk     (fabric_clk),
+    .compute_rst_n  (compute_rst_n),
+    .fabric_rst_n   (fabric_rst_n),
+    .cap_fb_valid   (cap_fb_valid),
+    .cap_fb_data    (cap_fb_data),
+    .cap_pd_valid   (cap_pd_valid),
+    .cap_pd_data    (cap_pd_data),
+    .link_in_valid  (link_in_valid),
+    .link_in_data   (link_in_data),
+    .link_in_ready  (link_in_ready),
+    .link_out_valid (link_out_valid),
+    .link_out_data  (link_out_data),
+    .link_out_ready (link_out_ready)
+  );
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", compute_period_ns))
+      compute_period_ns = 0.7407;
+    if (!$value$plusargs("seed=%d", seed_value))
+      seed_value = 1;
+    host.compute_period_ns = compute_period_ns;
+    scan_en = 0;
+    scan_in = '0;
+    compute_clk = 0;
+    #(0.05 + (seed_value % 7) * 0.09);
+    forever begin
+      #(compute_period_ns / 2.0);
+      compute_clk = ~compute_clk;
+    end
+  end
+
+  initial begin
+    fabric_clk = 0;
+    forever begin
+      #(FABRIC_HALF_NS);
+      fabric_clk = ~fabric_clk;
+    end
+  end
+
+  // Run summary
+  task automatic finish_run();
+    host.check_quiet("end of run");
+    $display("link reopened %0d times, at most %0d fabric cycles after reset", host.link.reopen_events, host.link.reopen_max);
+    if (host.total_errors() == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d checks failed", host.total_errors());
+      $display("BENCH FAIL");
+      $error("%0d checks failed", host.total_errors());
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    $display("watchdog expired at %0.3f ns", $realtime);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+  // Sustained workload: two captures and two updates back to back
+  task automatic test_workload();
+    host.power_on(0.3);
+    host.feedback.junk = 1;
+    host.output_stream.junk = 1;
+    host.status("after power-on", 1, 8'h00);
+    host.check_replies();
+
+    host.load_case("pa_nominal");
+    host.write_case_registers();
+    host.capture();
+    host.status("capture stored", 1, host.FLAG_CAPTURE_STORED);
+    host.check_replies();
+    host.update_success(1);
+    host.status("coefficients valid", 1, host.FLAG_CAPTURE_STORED | host.FLAG_COEFFS_VALID);
+    host.check_replies();
+    host.check_results("pa_nominal");
+
+    host.load_case("pa_second");
+    host.write_case_registers();
+    host.capture();
+    host.update_success(1);
+    host.check_results("pa_second");
+
+    $display("FIGURE update_cycles %0d", host.update_cycles_max);
+    $display("FIGURE update_start_ns %0d", int'(host.update_start_time));
+    $display("FIGURE update_end_ns %0d", int'(host.update_end_time));
+    if (host.update_cycles_max > 64000)
+      host.fail($sformatf("update_cycles %0d over 64000", host.update_cycles_max));
+  endtask
+
+  // One READ cut by a reset, then a READ offered in the first cycle after it
+  task automatic probe_across_reset(bit compute, bit fabric, real offset_ns, string label);
+    realtime          accepted;
+    dpda_tb_packet    packet;
+    logic [23:0]      first_tag;
+    logic [23:0]      second_tag;
+    logic [15:0]      address;
+    bit               first_seen;
+    bit               second_seen;
+    int               aborted_before;
+
+    probe_tag = probe_tag + 2;
+    first_tag = probe_tag[23:0];
+    second_tag = first_tag + 1;
+    address = 16'(probe_tag % 2048);
+    aborted_before = host.link.aborted_count;
+    host.send_command(host.OP_READ, {host.SEL_FEEDBACK, first_tag, address});
+    host.wait_sent(accepted);
+    host.wait_until(accepted + offset_ns);
+    host.clear_of_fabric_edge();
+    if (compute)
+      host.compute_rst_n = 0;
+    if (fabric)
+      host.fabric_rst_n = 0;
+    #(RESET_MIN_NS / 2.0);
+    host.send_command(host.OP_READ, {host.SEL_FEEDBACK, second_tag, address});
+    #(RESET_MIN_NS / 2.0);
+    host.clear_of_fabric_edge();
+    host.compute_rst_n = 1;
+    host.fabric_rst_n = 1;
+    host.wait_link_open();
+
+    first_seen = 0;
+    second_seen = 0;
+    while (!second_seen) begin
+      host.next_reply(packet, 400);
+      if (packet == null) begin
+        host.fail($sformatf("%s: no reply to the READ offered after the reset", label));
+        break;
+      end
+      if (packet.head[63:56] == host.OUT_READ_DATA && packet.head[39:16] == second_tag) begin
+        second_seen = 1;
+        if (packet.data[0] !== host.stream_word(host.fb_samples[host.skip_fb + address]) || packet.data[1] !== 64'h0)
+          host.fail($sformatf("%s: READ after the reset gave %h_%h", label, packet.data[1], packet.data[0]));
+      end else if (packet.head[63:56] == host.OUT_READ_DATA && packet.head[39:16] == first_tag && !first_seen) begin
+        first_seen = 1;
+      end else begin
+        host.fail($sformatf("%s: unexpected reply %h", label, packet.head));
+      end
+    end
+    host.fabric_cycles(20);
+    while (host.link.events.size() > 0) begin
+      packet = host.link.events.pop_front();
+      if (!host.is_status(packet, host.EV_ABORTED))
+        host.fail($sformatf("%s: unexpected packet %h", label, packet.head));
+    end
+    if (host.link.aborted_count - aborted_before > 1)
+      host.fail($sformatf("%s: more than one ABORTED", label));
+    host.check_quiet(label);
+  endtask
+
+  // Outbound READ_DATA cut after its header by one reset
+  task automatic cut_outbound(bit compute, bit fabric);
+    realtime       accepted;
+    dpda_tb_packet packet;
+    logic [127:0]  value;
+    logic [7:0]    select;
+    int            address;
+    int            abandoned_before;
+    int            waited;
+    bit            padded;
+
+    // Read a correlation whose upper payload word is not zero, once one is stored
+    select = host.SEL_FEEDBACK;
+    address = 5;
+    value = host.stream_word(host.fb_samples[host.skip_fb + 5]);
+    if (compute)
+      for (int k = 0; k < host.correlation_count; k++)
+        if (host.expect_corr[k][95:64] != 0) begin
+          select = host.SEL_CORR;
+          address = k;
+          value = {32'h0, host.expect_corr[k]};
+          break;
+        end
+    abandoned_before = host.link.abandoned;
+    host.link.out_credit = 0;
+    host.link.out_hold = 1;
+    host.send_command(host.OP_READ, {select, 24'h00C0DE, 16'(address)});
+    host.wait_sent(accepted);
+    waited = 0;
+    while (!(host.link.shown_valid && host.link.shown_word[63:56] == host.OUT_READ_DATA) && waited < 200) begin
+      host.fabric_cycles(1);
+      waited++;
+    end
+    host.link.out_credit = 1;
+    host.fabric_cycles(3);
+    if (host.link.rx_remaining != 2)
+      host.fail("READ_DATA header was not taken before the cut");
+    host.fabric_cycles(10);
+    host.reset_pulse(compute, fabric, RESET_MIN_NS);
+    host.link.out_hold = 0;
+    host.wait_link_open();
+
+    if (compute) begin
+      host.next_reply(packet, 400);
+      if (packet == null) begin
+        host.fail("rest of the cut READ_DATA never came");
+        return;
+      end
+      // The first payload word was already on the port, so it must arrive unchanged
+      if (packet.data[0] !== value[63:0])
+        host.fail($sformatf("cut packet word 1 is %h, expected %h held on the port", packet.data[0], value[63:0]));
+      padded = packet.data[1] !== value[127:64];
+      if (padded && packet.data[1] !== 64'h0)
+        host.fail($sformatf("cut packet word 2 is %h, neither data nor zero", packet.data[1]));
+      host.next_event(packet, 400, "ABORTED");
+      if (!host.is_status(packet, host.EV_ABORTED))
+        host.fail("no ABORTED after the cut outbound packet");
+      host.note($sformatf("outbound cut by compute reset: last word %s, ABORTED count %0d",
+                          padded ? "zero" : "data", host.link.aborted_count));
+    end else begin
+      if (host.link.abandoned != abandoned_before + 1)
+        host.fail("fabric reset did not cut the READ_DATA packet");
+      host.read_word(host.SEL_FEEDBACK, 6, host.stream_word(host.fb_samples[host.skip_fb + 6]), 1, "READ after outbound cut");
+      host.check_replies();
+    end
+    host.check_quiet("outbound cut");
+  endtask
+
+  // Inbound WRITE cut after a few words by one reset
+  task automatic cut_inbound(bit compute, bit fabric);
+    logic [63:0] words[$];
+    int          target;
+    int          waited;
+
+    words.push_back(host.header(host.OP_WRITE, 12, '0));
+    for (int i = 0; i < cut_words; i++)
+      case (i % 4)
+        0: words.push_back(host.header(host.OP_STATUS, 0, '0));
+        1: words.push_back(host.header(8'h06, 0, '0));
+        2: words.push_back(host.header(host.OP_UPDATE, 0, '0));
+        default: words.push_back(host.header(host.OP_READ, 0, 48'h0));
+      endcase
+    target = host.link.tx_accepted + 5;
+    host.link.send(words);
+    waited = 0;
+    while (host.link.tx_accepted < target && waited < 400) begin
+      host.fabric_cycles(1);
+      waited++;
+    end
+    host.reset_pulse(compute, fabric, RESET_MIN_NS);
+    host.wait_link_open();
+    host.status(compute ? "STATUS after inbound cut by compute reset" : "STATUS after inbound cut by fabric reset", compute, 8'h00);
+    host.check_replies();
+    host.check_quiet("inbound cut");
+  endtask
+
+  // Resets alone and together, in mid-traffic and across transfers
+  task automatic test_resets();
+    realtime accepted;
+    real     offset;
+
+    host.seed(seed_value);
+    host.power_on(host.random_below(2000) / 1000.0);
+    host.feedback.junk = 1;
+    host.output_stream.junk = 1;
+    host.load_case("pa_nominal");
+    host.write_case_registers();
+    host.status("after power-on", 1, 8'h00);
+    host.check_replies();
+
+    // Compute reset during a capture
+    host.capture(0, 1, 0);
+    host.compute_cycles(1000);
+    host.reset_pulse(1, 0, RESET_MIN_NS);
+    host.wait_link_open();
+    host.wait_streams_idle();
+    host.compute_cycles(100);
+    host.status("after capture cut by compute reset", 1, 8'h00);
+    host.send_command(host.OP_UPDATE);
+    host.expect_status_reply(host.EV_NO_CAPTURE, "UPDATE after capture cut by compute reset");
+    host.check_replies();
+    host.check_quiet("capture cut by compute reset");
+
+    // Fabric reset during a capture, which continues
+    host.write_case_registers();
+    host.capture(0, 1, 0);
+    host.compute_cycles(500);
+    host.reset_pulse(0, 1, RESET_MIN_NS);
+    host.wait_link_open();
+    begin
+      dpda_tb_packet packet;
+      host.next_event(packet, 10000, "CAPTURE_DONE after fabric reset");
+      if (packet != null && !host.is_status(packet, host.EV_CAPTURE_DONE))
+        host.fail($sformatf("expected CAPTURE_DONE, got %h", packet.head));
+    end
+    host.status("capture stored across fabric reset", 1, host.FLAG_CAPTURE_STORED);
+    host.read_streams(8);
+    host.check_replies();
+
+    // Sweep each reset across a READ and its reply
+    for (int step = 0; step < 2 * sweep_steps; step++) begin
+      offset = 0.13 + (step % sweep_steps) * 0.45;
+      probe_across_reset(step < sweep_steps, step >= sweep_steps, offset,
+                         $sformatf("%s reset %0.2f ns into a READ", step < sweep_steps ? "compute" : "fabric", offset));
+    end
+    host.note("reset sweeps done");
+
+    // Cut packets
+    host.write_case_registers();
+    cut_inbound(0, 1);
+    cut_outbound(0, 1);
+    cut_inbound(1, 0);
+
+    // Compute reset in the pass with an idle lane, then a checked update
+    host.write_case_registers();
+    host.capture();
+    host.start_update(accepted);
+    host.wait_until(accepted + (BASIS_CYCLES + IDLE_LANE_PASS * PASS_CYCLES + PASS_CYCLES / 2) * compute_period_ns);
+    host.reset_pulse(1, 0, RESET_MIN_NS);
+    host.wait_link_open();
+    host.status("after update cut by compute reset", 1, 8'h00);
+    host.send_command(host.OP_UPDATE);
+    host.expect_status_reply(host.EV_NO_CAPTURE, "UPDATE after update cut by compute reset");
+    host.check_replies();
+    host.check_quiet("update cut by compute reset");
+
+    // Fabric reset during an update, which continues
+    host.load_case("pa_second");
+    host.write_case_registers();
+    host.capture();
+    host.start_update(accepted);
+    host.compute_cycles(8000);
+    host.reset_pulse(0, 1, RESET_MIN_NS);
+    host.wait_link_open();
+    host.status("update running across fabric reset", 1, host.FLAG_CAPTURE_STORED | host.FLAG_UPDATE_RUNNING);
+    host.check_replies();
+    host.finish_update_success(accepted);
+    host.read_correlations();
+    host.check_replies();
+    host.read_matrix();
+    host.check_replies();
+    cut_outbound(1, 0);
+
+    // Both resets together from a random point
+    offset = host.random_below(4000) / 1000.0;
+    probe_across_reset(1, 1, offset, $sformatf("both resets %0.2f ns into a READ", offset));
+  endtask
+
+  // Refusals, bad commands, pivot errors and a held outbound link
+  task automatic test_errors();
+    realtime     accepted;
+    logic [63:0] words[$];
+    logic [31:0] late_config[0:2];
+    int          waited;
+    int          taken_before;
+
+    host.seed(seed_value);
+    host.power_on(0.7);
+    host.feedback.junk = 1;
+    host.output_stream.junk = 1;
+
+    // Idle block
+    host.status("after power-on", 1, 8'h00);
+    host.send_command(host.OP_UPDATE);
+    host.expect_status_reply(host.EV_NO_CAPTURE, "UPDATE with no capture");
+    host.read_word(host.SEL_CORR, 3, '0, 0, "READ while idle");
+    words = {host.header(8'h00, 0, '0)};
+    host.link.send(words);
+    host.expect_status_reply(host.EV_BAD_COMMAND, "opcode 0x00");
+    words = {host.header(8'h06, 2, 48'h1234), host.header(host.OP_STATUS, 0, '0), host.header(host.OP_READ, 0, '0)};
+    host.link.send(words);
+    host.expect_status_reply(host.EV_BAD_COMMAND, "opcode 0x06 with payload");
+    words = {host.header(8'h7F, 0, '0)};
+    host.link.send(words);
+    host.expect_status_reply(host.EV_BAD_COMMAND, "opcode 0x7F");
+    words = {host.header(8'h81, 1, '0), host.header(host.OP_STATUS, 0, '0)};
+    host.link.send(words);
+    host.expect_status_reply(host.EV_BAD_COMMAND, "opcode 0x81 with payload");
+    words = {host.header(host.OP_STATUS, 2, '0), host.header(host.OP_STATUS, 0, '0), host.header(host.OP_UPDATE, 0, '0)};
+    host.link.send(words);
+    host.expect_status_reply(host.EV_STATUS_REPLY, "STATUS with payload", 1, 8'h00);
+    words = {host.header(host.OP_UPDATE, 1, '0), host.header(host.OP_STATUS, 0, '0)};
+    host.link.send(words);
+    host.expect_status_reply(host.EV_NO_CAPTURE, "UPDATE with payload and no capture");
+    words = {host.header(host.OP_WRITE, 2, '0), host.register_word(16'h0003, 32'hFFFF_FFFF), host.register_word(16'hFFFF, 32'h1)};
+    host.link.send(words);
+    host.check_replies();
+    host.check_quiet("idle commands");
+
+    // Full-scale capture under stalls, with refusals while it runs
+    $readmemh("tests/cases/late_pivot/config.hex", late_config);
+    host.load_case("full_scale");
+    host.write_case_registers();
+    host.link.in_gap_pct = 30;
+    host.link.out_stall_pct = 30;
+    host.capture(25, 1, 0);
+    host.status("capture running", 1, host.FLAG_CAPTURE_RUNNING);
+    host.send_command(host.OP_CAPTURE);
+    host.expect_status_reply(host.EV_BUSY, "CAPTURE during capture");
+    host.send_command(host.OP_UPDATE);
+    host.expect_status_reply(host.EV_BUSY, "UPDATE during capture");
+    host.read_word(host.SEL_FEEDBACK, 0, '0, 0, "READ during capture");
+    host.expected[$].kind = host.EV_BUSY;
+    host.write_registers(late_config[0], late_config[1], host.lambda);
+    host.check_replies();
+    begin
+      dpda_tb_packet packet;
+      host.next_event(packet, 20000, "CAPTURE_DONE");
+      if (packet != null && !host.is_status(packet, host.EV_CAPTURE_DONE))
+        host.fail($sformatf("expected CAPTURE_DONE, got %h", packet.head));
+    end
+    host.status("capture stored", 1, host.FLAG_CAPTURE_STORED);
+    host.check_replies();
+
+    // Full-scale update with refusals while it runs
+    host.start_update(accepted);
+    host.status("update running", 1, host.FLAG_CAPTURE_STORED | host.FLAG_UPDATE_RUNNING);
+    host.send_command(host.OP_CAPTURE);
+    host.expect_status_reply(host.EV_BUSY, "CAPTURE during update");
+    host.send_command(host.OP_UPDATE);
+    host.expect_status_reply(host.EV_BUSY, "UPDATE during update");
+    host.read_word(host.SEL_CORR, 0, '0, 0, "READ during update");
+    host.expected[$].kind = host.EV_BUSY;
+    words = {host.header(host.OP_WRITE, 1, '0), host.register_word(host.REG_LAMBDA, late_config[2])};
+    host.link.send(words);
+    words = {host.header(8'hC3, 0, '0)};
+    host.link.send(words);
+    host.expect_status_reply(host.EV_BAD_COMMAND, "opcode 0xC3 during update");
+    host.check_replies();
+
+    // Hold the outbound link in the middle of COEFFS and send UPDATE
+    host.link.out_credit = 0;
+    host.link.out_hold = 1;
+    waited = 0;
+    while (!(host.link.shown_valid && host.link.shown_word[63:56] == host.OUT_COEFFS) && waited < 60000) begin
+      host.fabric_cycles(1);
+      waited++;
+    end
+    taken_before = host.link.rx_words;
+    host.link.out_credit = 11;
+    while (host.link.rx_words < taken_before + 11 && waited < 60100) begin
+      host.fabric_cycles(1);
+      waited++;
+    end
+    host.note("outbound link held after 10 COEFFS payload words");
+    host.send_command(host.OP_UPDATE);
+    host.expect_status_reply(host.EV_BUSY, "UPDATE while COEFFS unsent");
+    host.read_word(host.SEL_MATRIX, 16, '0, 0, "READ while COEFFS unsent");
+    host.fabric_cycles(1500);
+    host.link.out_hold = 0;
+    host.finish_update_success(accepted);
+    host.check_replies();
+    host.status("coefficients valid", 1, host.FLAG_CAPTURE_STORED | host.FLAG_COEFFS_VALID);
+    host.check_replies();
+    host.check_results("full_scale");
+    host.keep_coefficients();
+
+    // Late pivot, with the registers written while the previous case ran
+    host.load_case("late_pivot");
+    host.capture(25);
+    host.read_streams(16);
+    host.check_replies();
+    host.update_pivot_error();
+    host.status("after late pivot error", 1, host.FLAG_CAPTURE_STORED);
+    host.read_coefficients(host.previous_coef, "after late pivot error");
+    host.check_replies();
+
+    // Zero pivot
+    host.load_case("zero_pivot");
+    host.write_case_registers();
+    host.capture(25);
+    host.update_pivot_error();
+    host.status("after zero pivot error", 1, host.FLAG_CAPTURE_STORED);
+    host.read_coefficients(host.previous_coef, "after zero pivot error");
+    host.check_replies();
+  endtask
+
+  // Random stream gaps and link stalls on one full update
+  task automatic test_random();
+    host.seed(seed_value);
+    host.power_on(host.random_below(2000) / 1000.0);
+    host.link.in_gap_pct = 10 + host.random_below(50);
+    host.link.out_stall_pct = 10 + host.random_below(50);
+    host.feedback.junk = 1;
+    host.output_stream.junk = 1;
+    host.note($sformatf("seed %0d: inbound gaps %0d%%, outbound stalls %0d%%", seed_value, host.link.in_gap_pct, host.link.out_stall_pct));
+    host.load_case(seed_value % 2 ? "pa_second" : "pa_nominal");
+    host.write_case_registers();
+    host.capture(10 + host.random_below(70));
+    host.read_streams(16);
+    host.check_replies();
+    host.update_success();
+    host.read_correlations();
+    host.read_head_tail();
+    host.check_replies();
+  endtask
+
+  initial begin
+    probe_tag = 16;
+    sweep_steps = 30;
+    cut_words = 12;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    #0;
+    $display("test %s, compute period %0.4f ns, seed %0d", test_name, compute_period_ns, seed_value);
+    if (!(test_name inside {"workload", "resets", "errors", "random"})) begin
+      host.fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+  end
+
+  // Each test in a process of its own
+  initial begin
+    #0.001;
+    if (test_name == "workload") begin
+      test_workload();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "resets") begin
+      test_resets();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "errors") begin
+      test_errors();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "random") begin
+      test_random();
+      finish_run();
+    end
+  end
+
+endmodule
