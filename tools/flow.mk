@@ -1,0 +1,25 @@
+# Team tools
+
+# Synthesis
+SYNTHESIS_TOOL   := gatesyn
+SYNTH_EFFORT     ?= medium
+SLVT_LEAK_PRICE  ?= 0.04
+run_synthesis     = $(SYNTHESIS_TOOL) tools/synth.tcl
+
+# Place and route
+# The router takes the OpenROAD command line and Tcl, and writes its own .odb,
+# which only it reads. DEF is written beside every database for other tools.
+LAYOUT_TOOL      := laypnr
+run_layout        = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(LOGS)/$(1).log $(2)
+
+# Equivalence
+EQUIVALENCE_TOOL := eqcheck
+EQUIVALENCE_WALL ?= 3600
+run_equivalence   = tools/eqcheck.sh $(1) $(2)
+
+# Simulation
+SIMULATOR_TOOL   := poppy
+run_simulation    = $(SIMULATOR_TOOL) sim $(1)
+
+# Tool versions, for the run logs
+tool_versions     = { $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIVALENCE_TOOL) --version; $(SIMULATOR_TOOL) --version; } 2>&1
