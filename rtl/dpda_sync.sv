@@ -1,0 +1,24 @@
+// Two-flop synchronizer
+module dpda_sync #(
+  parameter int WIDTH = 1,
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic             clk,
+  input  logic             reset,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      first_stage <= {WIDTH{RESET_VALUE}};
+      q <= {WIDTH{RESET_VALUE}};
+    end else begin
+      first_stage <= d;
+      q <= first_stage;
+    end
+  end
+
+endmodule
