@@ -4,7 +4,7 @@ SHELL        := bash
 .SHELLFLAGS  := -o pipefail -c
 
 DESIGN_TOP   := dpda
-LANES        ?= 8
+LANES        ?= 3
 NUM_CORES    ?= 4
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 

@@ -129,8 +129,8 @@ unchanged, until the word is taken. ``link_in_ready`` can fall and rise at any
 time, and a word is accepted only in a cycle with both ``link_in_valid`` and
 ``link_in_ready`` high.
 
-The block is built with ``LANES`` correlator lanes (8 unless stated). The
-parameter changes only the update time.
+The block is built with ``LANES`` correlator lanes, three in this release.
+The parameter changes only the update time.
 
 Packets
 -------

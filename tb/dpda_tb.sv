@@ -5,12 +5,12 @@ module dpda_tb;
 
   localparam real FABRIC_HALF_NS = 1.0;
   localparam real RESET_MIN_NS = 16.0;
-  localparam real WATCHDOG_NS = 600000.0;
+  localparam real WATCHDOG_NS = 2000000.0;
 
-  // Compute reset point inside pass 9, the seven-job pass of group 1 at eight lanes
+  // Compute reset point inside pass 13, the one-job pass of group 0 at three lanes
   localparam int BASIS_CYCLES = 2150;
   localparam int PASS_CYCLES = 2070;
-  localparam int IDLE_LANE_PASS = 9;
+  localparam int IDLE_LANE_PASS = 13;
 
   logic        compute_clk;
   logic        compute_rst_n;
@@ -148,8 +148,8 @@ module dpda_tb;
     $display("FIGURE update_cycles %0d", host.update_cycles_max);
     $display("FIGURE update_start_ns %0d", int'(host.update_start_time));
     $display("FIGURE update_end_ns %0d", int'(host.update_end_time));
-    if (host.update_cycles_max > 64000)
-      host.fail($sformatf("update_cycles %0d over 64000", host.update_cycles_max));
+    if (host.update_cycles_max > host.UPDATE_BOUND)
+      host.fail($sformatf("update_cycles %0d over %0d", host.update_cycles_max, host.UPDATE_BOUND));
   endtask
 
   // One READ cut by a reset, then a READ offered in the first cycle after it

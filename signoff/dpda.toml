@@ -1,0 +1,53 @@
+include = "signoff/dpda.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/dpda/1_synth.v"
+def = "build/dpda/6_final.def"
+gds = "build/dpda/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpda_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpda_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["tests/models/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tests/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tests/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tests/models/fakeram7_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement"
+
+[[crossing]]
+scheme = "reset"
+from = ["compute_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized in both domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.u_in_fifo.write_gray", "u_link.u_in_fifo.read_gray", "u_link.u_out_fifo.write_gray", "u_link.u_out_fifo.read_gray", "u_link.compute_ready", "u_link.fabric_ready"]
+reason = "Gray pointers and ready flags through two-flop synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.u_in_fifo.words", "u_link.u_out_fifo.words"]
+reason = "FIFO words, read only behind the synchronized write pointer"
