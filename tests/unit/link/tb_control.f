@@ -1,0 +1,2 @@
+rtl/dpda_control.sv
+tests/unit/link/tb_control.sv
