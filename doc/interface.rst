@@ -270,7 +270,12 @@ column at which the factorization stopped for PIVOT_ERROR, and zero otherwise.
      - coefficients unsent
      - while a COEFFS packet is queued or partly sent
 
-The flags are sampled when the packet is queued. ABORTED carries zero flags.
+A STATUS_REPLY or another reply carries the flags as they stand when the
+reply is queued. An event packet carries them as they stand right after its
+event has taken effect, so CAPTURE_DONE shows capture running clear and
+capture stored set, UPDATE_DONE shows update running clear with coefficients
+valid and coefficients unsent set, and PIVOT_ERROR shows update running,
+coefficients valid and coefficients unsent clear. ABORTED carries zero flags.
 
 Registers
 ---------
@@ -370,6 +375,12 @@ can be queued.
    * - ``cap_*_valid``
      - no capture runs
      - ignored
+
+A command with ``LEN`` above zero acts on its header and skips its payload.
+A READ with a select above 11 returns zero data and touches no memory. The
+READ argument, bits 47:0, is echoed in full. A capture or an update counts as
+running until its event packet is queued, so further commands of its kind
+are refused with BUSY until then.
 
 Outbound packets are never interleaved. COEFFS is always followed directly by
 its UPDATE_DONE. Between other packets that wait at the same time the order is
@@ -477,15 +488,23 @@ compute clock running.
        dropped when it arrives
      - lost, and the block expects a header once the link reopens
    * - outbound packet
-     - the rest of the packet is sent as zero words, then ABORTED
-     - abandoned, the block starts the next packet with a header
+     - the word on the port is sent unchanged, the rest of the packet as
+       zero words, then ABORTED
+     - abandoned, the block starts the next packet with a header. A COEFFS
+       packet is dropped with its UPDATE_DONE, and coefficients unsent is
+       cleared
    * - registers
      - reset
      - kept
 
 ``link_out_valid`` is low while ``fabric_rst_n`` is low. A compute reset that
-cuts an outbound packet causes exactly one ABORTED packet. A packet that was
-queued but not started when a compute reset came is lost without ABORTED.
+cuts an outbound packet causes exactly one ABORTED packet. A packet has
+started once its header is on the port. A packet that was queued but not
+started when a compute reset came is lost without ABORTED, and one queued
+but not started when a fabric reset came is sent after the link reopens.
+A compute reset leaves the memories as they were, so READ returns the
+stored words afterwards, but the capture-stored and coefficients-valid
+flags are clear.
 
 Scan
 ----

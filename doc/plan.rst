@@ -333,11 +333,17 @@ exchanged a ready flag. Packet framing, the word count of the packet in
 flight each way, lives on the fabric side and is reset only by
 ``fabric_rst_n``.
 
-The minimum reset length of 16 ns covers the round trip that clears the link:
-the synchronizer in the other domain asserts at once, and the FIFO clear must
-then be seen by the fabric side (three ``fabric_clk`` cycles), the compute
-side (three ``compute_clk`` cycles) and the fabric side again before the
-ready flag can fall. That is 3 x 2 + 3 x 0.74 + 3 x 2 = 14.2 ns.
+Both pins assert the synchronizers of both domains at once, and every
+pointer and flag synchronizer of the link is cleared locally while the link
+is closed. The compute side reopens only after it has seen the fabric ready
+flag low and then high again after its own reset, so it never reads a stale
+pointer. A pulse therefore only has to clear the asynchronous-clear flops,
+and pulses of 0.3 to 2 ns were seen to work in the link's own bench. The
+16 ns minimum leaves margin over the round trip that the original plan
+allowed (three fabric, three compute and three fabric cycles, 14.2 ns). The
+link reopens after two synchronizer edges of release, two to carry the
+ready flag across, one for the flag register and one for ``link_in_ready``,
+seven ``fabric_clk`` cycles at most.
 
 Apart from those synchronizers all logic uses a synchronous reset, because
 ASAP7 scan flops have no asynchronous reset. Clock gates are the kit's ICG
