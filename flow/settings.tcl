@@ -1,0 +1,191 @@
+# Layout settings for dpda
+
+proc setting_from_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+# Design and paths
+set design_name dpda
+set project_dir [file normalize [file join [file dirname [info script]] ..]]
+set platform_dir [setting_from_env PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+set netlist_file [setting_from_env SYNTH_NETLIST $project_dir/build/dpda/1_synth.v]
+set sdc_file [setting_from_env SDC_FILE $project_dir/constraints/dpda_func.sdc]
+set results_dir [setting_from_env RESULTS_DIR $project_dir/build/layout]
+set thread_count [setting_from_env NUM_CORES 4]
+file mkdir $results_dir
+
+# Technology and cells
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Slow corner libraries (SS, 0.63 V, 100 C)
+set slow_libs {}
+foreach vt {LVT SLVT} {
+  foreach group {AO OA SIMPLE} {
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+
+# Floorplan
+# The core is (cells + macros + taps) / 0.62 of the synthesized netlist, portrait at 1.5.
+# Width is a whole number of sites (0.054 um), height a whole number of rows (0.27 um).
+set site_name asap7sc7p5t
+set core_width 200.124
+set core_height 300.240
+set core_margin 1.080
+set target_utilization 0.62
+set utilization_tolerance 0.03
+# Scan, the clock tree and repair may add up to eight points before routing.
+set placed_utilization_limit 0.70
+
+# Macros
+# Channels between facing pin edges are 20 um, so the rows in them keep taps after the halo.
+set macro_channel 20.0
+set macro_halo 1.0
+set macro_flush_tolerance 0.1
+
+# Pins
+set west_pin_layer M4
+set south_pin_layer M5
+set pin_pitch_tracks 4
+set west_pin_gap 4.0
+set south_pin_center_fraction 0.28
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 40
+
+# Power grid
+set rail_width 0.018
+set strap_width 1.600
+set strap_pitch 10.800
+# Rails lie every 0.27 um from the core edge, VSS on even ones and VDD on odd ones.
+set m8_strap_width 0.320
+set m8_vdd_center 2.970
+set m8_vss_center 8.100
+set power_pin_layer M9
+
+# Scan
+set compute_chain_count 15
+set fabric_chain 15
+set scan_port_in scan_in
+set scan_port_out scan_out
+set scan_enable_port scan_en
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_enable_buffer BUFx4f_ASAP7_75t_L
+set scan_enable_leaf_fanout 24
+# Two-flop synchronizers stay plain and out of the chains. They are found by name and, as a
+# fallback, by a data input that comes through buffers alone from the other clock.
+set synchronizer_patterns {*_sync.first_stage* *_sync.q*}
+array set scan_twin {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+}
+
+# Placement
+set place_density 0.66
+set mouth_blockage_depth 6.0
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+set supply_layers {M1 M2 M8 M9}
+
+# Reading the design
+proc read_design_libraries {} {
+  foreach lib [concat $::slow_libs $::macro_libs] {
+    read_liberty $lib
+  }
+}
+
+proc read_design_lefs {} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+}
+
+proc set_design_parasitics {} {
+  source $::platform_dir/setRC.tcl
+  # The platform leaves M8 and M9 without resistance, which stops grid analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Macro queries
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command compare_by_name $found]
+}
+
+proc compare_by_name {a b} {
+  set names [list [$a getName] [$b getName]]
+  if {[$a getName] eq [$b getName]} {
+    return 0
+  }
+  return [expr {[lindex [lsort -dictionary $names] 0] eq [$a getName] ? -1 : 1}]
+}
+
+# Clock domain of a register pin, through clock gates and buffers
+proc clock_port_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver "NULL"
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input "NULL"
+    foreach name {CLK A} {
+      set input [$inst findITerm $name]
+      if {$input ne "NULL"} {
+        break
+      }
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc is_synchronizer_name {name} {
+  foreach pattern $::synchronizer_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
