@@ -14,6 +14,15 @@ sdc = ["constraints/dpda_func.sdc"]
 name = "shift"
 sdc = ["constraints/dpda_shift.sdc"]
 
+# Scan ports in functional mode, where nothing shifts
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tests/models/fakeram7_2048x39.v"]
