@@ -26,6 +26,12 @@ global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 repair_design
 
+# Repair setup with ideal clocks
+# Memory outputs cross the stream channels to the spine registers, and the
+# estimate there is only met once those wires get proper drivers.
+puts "place: setup repair"
+repair_timing -setup
+
 # Legalize
 puts "place: detailed placement"
 detailed_placement

@@ -46,8 +46,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
 # The core is (cells + macros + taps) / 0.62 of the synthesized netlist, portrait at 1.5.
 # Width is a whole number of sites (0.054 um), height a whole number of rows (0.27 um).
 set site_name asap7sc7p5t
-set core_width 200.124
-set core_height 300.240
+set core_width 191.430
+set core_height 287.010
 set core_margin 1.080
 set target_utilization 0.62
 set utilization_tolerance 0.03

@@ -198,6 +198,8 @@ module dpda_correlator #(
   state_t               state;
   logic [LANES-1:0][2:0]           lane_lag;
   logic [LANES-1:0][SLOT_BITS-1:0] lane_slot;
+  logic [STREAMS-1:0]              pass_a_select;
+  logic [SLOTS-1:0][STREAMS-1:0]   pass_b_select;
   logic [PASS_BITS-1:0] pass_index;
   logic [10:0]          read_index;
   logic [2:0]           drain_count;
@@ -218,6 +220,8 @@ module dpda_correlator #(
       lane_enable <= '0;
       lane_lag <= '0;
       lane_slot <= '0;
+      pass_a_select <= '0;
+      pass_b_select <= '0;
       stream_ce <= '0;
       stream_addr <= '0;
       busy <= 1'b0;
@@ -239,6 +243,8 @@ module dpda_correlator #(
           lane_enable <= entry.active;
           lane_lag <= entry.lag;
           lane_slot <= entry.slot;
+          pass_a_select <= entry.a_select;
+          pass_b_select <= entry.b_select;
           stream_ce <= entry.read_mask;
           stream_addr <= '0;
         end
@@ -305,6 +311,8 @@ module dpda_correlator #(
   end
 
   // Stream registers
+  // The selects come from registers loaded at setup, because the table
+  // lookup and the memory mux together missed the period after placement.
   logic [31:0]            a_next;
   logic [SLOTS-1:0][31:0] b_next;
   logic [31:0]            a_stream;
@@ -314,11 +322,11 @@ module dpda_correlator #(
     a_next = '0;
     b_next = '0;
     for (int m = 0; m < STREAMS; m++) begin
-      if (entry.a_select[m]) begin
+      if (pass_a_select[m]) begin
         a_next = a_next | stream_rdata[m][31:0];
       end
       for (int s = 0; s < SLOTS; s++) begin
-        if (entry.b_select[s][m]) begin
+        if (pass_b_select[s][m]) begin
           b_next[s] = b_next[s] | stream_rdata[m][31:0];
         end
       end
