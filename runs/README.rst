@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at SS with the project's
+constraints (5% derates, 22 ps setup uncertainty), in ps, with ideal clocks
+before the clock tree. A record of each run stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Record
+     - Commit
+     - Lanes
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 01-trial-synthesis
+     - 11ca8d7
+     - 8
+     - synthesis
+     - -135.6 (estimate)
+     - -36,037
+     - not run
+     - not run
+     - not run
+     - 101,918
+     - 36,648
+   * - 01-trial-synthesis
+     - d9e134b
+     - 3
+     - synthesis
+     - -127.6 (estimate)
+     - -33,770
+     - not run
+     - not run
+     - not run
+     - 81,474
+     - 33,596
+   * - 02-first-placement
+     - d9e134b
+     - 3
+     - placement, 200 x 300 um core
+     - -10.2
+     - -25
+     - not run
+     - not run
+     - not run
+     - 86,036
+     - 13,635 cells
+   * - 02-first-placement
+     - 22e26ae
+     - 3
+     - placement, 62% outline
+     - +8.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 85,993
+     - 13,635 cells
