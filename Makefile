@@ -29,7 +29,8 @@ export SYNTH_NETLIST = $(CURDIR)/$(RESULTS)/1_synth.v
 export SDC_FILE      = $(CURDIR)/$(FUNC_SDC)
 export SHIFT_SDC_FILE = $(CURDIR)/$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place cts route finish views eqcheck eqcheck-route early signoff check slvt clean FORCE
+.PHONY: all synth floorplan place cts route finish views eqcheck eqcheck-route early floorplan-check pictures signoff ci slvt xcheck clean FORCE
+.DEFAULT_GOAL := all
 all: finish
 
 # Content stamps
@@ -106,16 +107,39 @@ eqcheck-route: $(RESULTS)/5_route.odb
 slvt: $(RESULTS)/1_synth.v
 	tclsh scripts/slvt_share.tcl $(lastword $(wildcard $(RESULTS)/1_synth.v $(RESULTS)/6_final.def))
 
-# Sign-off: early check on the synthesized netlist, then the full run
-early: $(RESULTS)/1_synth.v
-	signoff run $(SIGNOFF) --early $<
+# Sign-off
+# early holds the constraints and taps of the placed design to the limits.
+# signoff is the whole run on the final layout, with the project's own checks.
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 4
 
-signoff: finish views
-	signoff run $(SIGNOFF)
+early: $(RESULTS)/3_place.odb
+	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+floorplan-check: $(RESULTS)/3_place.odb
+	LAYOUT_FILE=$(RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
+
+pictures: $(RESULTS)/3_place.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_FILE=$(RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_FILE=$(RESULTS)/3_place.def HEAT_MAP="Estimated Congestion (RUDY)" PICTURE_FILE=$(RESULTS)/3_place_congestion.png openroad -no_init -no_splash -exit scripts/picture.tcl
+
+signoff: finish views xcheck
+	tclsh scripts/slvt_share.tcl $(RESULTS)/6_final.def
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
+
+# Four-state check that no control output is unknown after reset
+xcheck: xcheck-sim
 
 # What CI runs
-check: eqcheck-route early
-	signoff run $(SIGNOFF) --only lock,design,bench
+# The function checks, the flow at full size through detailed routing, the
+# early check on the placed design, the floorplan and scan check, the layout
+# checks of sign-off on the routed design, and equivalence of its netlist.
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-function
+	$(MAKE) route NUM_CORES=8
+	$(MAKE) early floorplan-check
+	signoff run $(SIGNOFF) -D layout=5_route --only placement,macros,grid,routing,slack,constrained -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-layout
+	$(MAKE) eqcheck-route
 
 clean:
 	rm -rf $(RESULTS)

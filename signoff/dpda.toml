@@ -1,9 +1,13 @@
 include = "signoff/dpda.limits.toml"
 design = "design.json"
 
+# The layout that the layout checks read; CI reads the routed one
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/dpda/1_synth.v"
-def = "build/dpda/6_final.def"
+def = "build/dpda/$layout.def"
 gds = "build/dpda/6_final.gds"
 
 [[mode]]
