@@ -69,7 +69,8 @@
       "+test=workload",
       "+test=resets +seed=1",
       "+test=errors +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=rounding +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

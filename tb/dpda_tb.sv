@@ -342,12 +342,7 @@ module dpda_tb;
     host.compute_cycles(500);
     host.reset_pulse(0, 1, RESET_MIN_NS);
     host.wait_link_open();
-    begin
-      dpda_tb_packet packet;
-      host.next_event(packet, 10000, "CAPTURE_DONE after fabric reset");
-      if (packet != null && !host.is_status(packet, host.EV_CAPTURE_DONE))
-        host.fail($sformatf("expected CAPTURE_DONE, got %h", packet.head));
-    end
+    host.expect_capture_done(10000, "CAPTURE_DONE after fabric reset");
     host.status("capture stored across fabric reset", 1, host.FLAG_CAPTURE_STORED);
     host.read_streams(8);
     host.check_replies();
@@ -458,12 +453,7 @@ module dpda_tb;
     host.expected[$].kind = host.EV_BUSY;
     host.write_registers(late_config[0], late_config[1], host.lambda);
     host.check_replies();
-    begin
-      dpda_tb_packet packet;
-      host.next_event(packet, 20000, "CAPTURE_DONE");
-      if (packet != null && !host.is_status(packet, host.EV_CAPTURE_DONE))
-        host.fail($sformatf("expected CAPTURE_DONE, got %h", packet.head));
-    end
+    host.expect_capture_done(20000, "CAPTURE_DONE");
     host.status("capture stored", 1, host.FLAG_CAPTURE_STORED);
     host.check_replies();
 
@@ -530,6 +520,24 @@ module dpda_tb;
     host.check_replies();
   endtask
 
+  // Long skips and feedback on the rounding ties, under stream gaps
+  task automatic test_rounding();
+    host.seed(seed_value);
+    host.power_on(host.random_below(2000) / 1000.0);
+    host.feedback.junk = 1;
+    host.output_stream.junk = 1;
+    host.load_case("rounding_ties");
+    host.write_case_registers();
+    host.capture(5 + host.random_below(20));
+    host.status("rounding capture stored", 1, host.FLAG_CAPTURE_STORED);
+    host.read_streams(16);
+    host.check_replies();
+    host.update_success();
+    host.status("rounding coefficients valid", 1, host.FLAG_CAPTURE_STORED | host.FLAG_COEFFS_VALID);
+    host.check_replies();
+    host.check_results("rounding_ties");
+  endtask
+
   // Random stream gaps and link stalls on one full update
   task automatic test_random();
     host.seed(seed_value);
@@ -558,7 +566,7 @@ module dpda_tb;
       test_name = "workload";
     #0;
     $display("test %s, compute period %0.4f ns, seed %0d", test_name, compute_period_ns, seed_value);
-    if (!(test_name inside {"workload", "resets", "errors", "random"})) begin
+    if (!(test_name inside {"workload", "resets", "errors", "random", "rounding"})) begin
       host.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -593,6 +601,14 @@ module dpda_tb;
     #0.001;
     if (test_name == "random") begin
       test_random();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "rounding") begin
+      test_rounding();
       finish_run();
     end
   end

@@ -96,6 +96,9 @@ module dpda_tb_host #(
   int          skip_pd;
   logic [31:0] lambda;
 
+  // Coefficients-valid flag as the block must hold it
+  bit          coeffs_valid;
+
   // Replies expected, in command order
   typedef struct packed {
     logic [7:0]  kind;
@@ -136,6 +139,10 @@ module dpda_tb_host #(
 
   always @(posedge fabric_clk)
     last_fabric_edge = $realtime;
+
+  // Clear the coefficients-valid flag on every compute reset
+  always @(negedge compute_rst_n)
+    coeffs_valid = 0;
 
   // Measure the compute period as simulated, after rounding to the time precision
   realtime last_compute_edge;
@@ -396,6 +403,28 @@ module dpda_tb_host #(
     return packet != null && packet.head[63:56] == OUT_STATUS && packet.head[47:40] == event_code;
   endfunction
 
+  // Check the flags that an event packet carries right after its event
+  function automatic void check_event_flags(dpda_tb_packet packet, logic [7:0] flags, string label);
+    if (packet != null && packet.head[39:32] !== flags)
+      fail($sformatf("%s flags %h, expected %h", label, packet.head[39:32], flags));
+  endfunction
+
+  function automatic logic [7:0] capture_done_flags();
+    return FLAG_CAPTURE_STORED | (coeffs_valid ? FLAG_COEFFS_VALID : 8'h00);
+  endfunction
+
+  task automatic expect_capture_done(input int limit_cycles, input string label);
+    dpda_tb_packet packet;
+
+    next_event(packet, limit_cycles, label);
+    if (packet != null && (!is_status(packet, EV_CAPTURE_DONE) || packet.head[31:0] != 0))
+      fail($sformatf("expected CAPTURE_DONE, got %h", packet.head));
+    else if (packet != null) begin
+      check_event_flags(packet, capture_done_flags(), "CAPTURE_DONE");
+      note($sformatf("capture of %s done", case_name));
+    end
+  endtask
+
   // Case files
 
   task automatic load_case(string name);
@@ -433,7 +462,6 @@ module dpda_tb_host #(
 
   task automatic capture(int gap_pct = 0, bit junk_after = 1, bit wait_done = 1);
     realtime accepted;
-    dpda_tb_packet packet;
 
     feedback.junk = 0;
     output_stream.junk = 0;
@@ -449,13 +477,8 @@ module dpda_tb_host #(
       output_stream.samples.push_back(pd_samples[n]);
     feedback.junk = junk_after;
     output_stream.junk = junk_after;
-    if (wait_done) begin
-      next_event(packet, 20 * (2048 + skip_fb + skip_pd) + 4000, "CAPTURE_DONE");
-      if (packet != null && (!is_status(packet, EV_CAPTURE_DONE) || packet.head[31:0] != 0))
-        fail($sformatf("expected CAPTURE_DONE, got %h", packet.head));
-      else if (packet != null)
-        note($sformatf("capture of %s done", case_name));
-    end
+    if (wait_done)
+      expect_capture_done(20 * (2048 + skip_fb + skip_pd) + 4000, "CAPTURE_DONE");
   endtask
 
   task automatic wait_streams_idle();
@@ -468,6 +491,7 @@ module dpda_tb_host #(
   task automatic start_update(output realtime accepted);
     send_command(OP_UPDATE);
     wait_sent(accepted);
+    coeffs_valid = 0;
   endtask
 
   task automatic finish_update_success(realtime accepted, bit print_figure = 0);
@@ -501,6 +525,8 @@ module dpda_tb_host #(
       fail($sformatf("update took %0d cycles, bound %0d", cycles, UPDATE_BOUND));
     if (cycles > measured + 2 || measured - cycles > MEASURE_SLACK)
       fail($sformatf("update cycle count %0d does not match %0d measured from UPDATE to COEFFS", cycles, measured));
+    check_event_flags(packet, FLAG_CAPTURE_STORED | FLAG_COEFFS_VALID | FLAG_COEFFS_UNSENT, "UPDATE_DONE");
+    coeffs_valid = 1;
     note($sformatf("update of %s: %0d cycles (measured %0d, bound %0d)", case_name, cycles, measured, UPDATE_BOUND));
     update_count++;
     if (cycles > update_cycles_max)
@@ -540,6 +566,7 @@ module dpda_tb_host #(
       fail($sformatf("PIVOT_ERROR at column %0d, expected %0d", packet.head[31:24], column));
     if (cycles == 0 || cycles > UPDATE_BOUND)
       fail($sformatf("pivot-error update took %0d cycles", cycles));
+    check_event_flags(packet, FLAG_CAPTURE_STORED, "PIVOT_ERROR");
     note($sformatf("update of %s: PIVOT_ERROR at column %0d after %0d cycles", case_name, packet.head[31:24], cycles));
   endtask
 
@@ -629,6 +656,7 @@ module dpda_tb_host #(
     update_count = 0;
     update_cycles_max = 0;
     case_name = "none";
+    coeffs_valid = 0;
     coef_count = 32;
     correlation_count = 154;
     ht_copies = 2;

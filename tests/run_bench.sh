@@ -8,7 +8,7 @@ period_ns=0.7407
 jobs=${JOBS:-3}
 
 # Bench entries, as listed in design.json
-set -- "+test=workload" "+test=resets +seed=1" "+test=errors +seed=2" "+test=random +seed=3"
+set -- "+test=workload" "+test=resets +seed=1" "+test=errors +seed=2" "+test=random +seed=3" "+test=rounding +seed=4"
 
 # Build with the project's memory and clock-gate models
 mkdir -p "$build"

@@ -2,7 +2,7 @@
 
 BUILD ?= $(abspath ../../build/model)
 CASES ?= $(abspath ../cases)
-CASE_NAMES := pa_nominal pa_second full_scale zero_pivot late_pivot
+CASE_NAMES := pa_nominal pa_second full_scale zero_pivot late_pivot rounding_ties
 
 CC := gcc
 CFLAGS := -O2 -std=c11 -Wall -Wextra -ffp-contract=off

@@ -12,7 +12,9 @@
 #define HISTORY 64
 #define FILTER_TAPS 31
 #define PA_TAPS 3
-#define MAX_SKIP 64
+#define MAX_SKIP 1024
+#define TIE_KINDS 7
+#define TIE_TRIALS (1 << 26)
 
 struct complex_value {
     double re;
@@ -201,6 +203,133 @@ static void full_scale_capture(struct case_inputs *inputs)
     set_sample(inputs->pd, inputs->skip_pd, 2046, -32768, 32767);
 }
 
+/* Divide by 2^shift, rounding ties away from zero */
+static int64_t round_shift(int64_t value, int shift)
+{
+    int64_t half = INT64_C(1) << (shift - 1);
+    return value >= 0 ? (value + half) >> shift : -((-value + half) >> shift);
+}
+
+static int saturate(int64_t value)
+{
+    return value > 32767 ? 32767 : (value < -32768 ? -32768 : (int)value);
+}
+
+static int gain_of(int i, int q)
+{
+    int64_t gain = round_shift((int64_t)i * i + (int64_t)q * q, 16);
+    return gain > 32767 ? 32767 : (int)gain;
+}
+
+/* Offset of a magnitude from the odd multiple of 2^(shift-1) in its period */
+static int64_t tie_offset(int64_t value, int shift)
+{
+    int64_t magnitude = value < 0 ? -value : value;
+    int64_t unit = INT64_C(1) << shift;
+    return magnitude % unit - unit / 2;
+}
+
+/*
+ * Check that a residue modulo 2^16 can be a sum of two squares, which needs
+ * its odd part to be 1 modulo 4.
+ */
+static int square_sum_residue(uint32_t residue)
+{
+    if (residue == 0)
+        return 1;
+    while (residue % 2 == 0)
+        residue /= 2;
+    return residue % 4 == 1;
+}
+
+/* Offset from a tie: exact in a quarter of the draws, else log-uniform up to 2^limit */
+static int64_t tie_target(int limit)
+{
+    if (next_random() % 4 == 0)
+        return 0;
+    int64_t magnitude = 1 + (int64_t)(next_random() % (UINT64_C(1) << (next_random() % (limit + 1))));
+    return next_random() % 2 ? magnitude : -magnitude;
+}
+
+/*
+ * Check a gain change of one against a branch value, so that a sample placed
+ * on a tie of g shows any error of g in u1.
+ */
+static int gain_visible(int i, int q, int gain)
+{
+    for (int step = -1; step <= 1; step += 2) {
+        if (gain + step < 0 || gain + step > 32767)
+            return 0;
+        if (round_shift((int64_t)i * gain, 14) == round_shift((int64_t)i * (gain + step), 14)
+            && round_shift((int64_t)q * gain, 14) == round_shift((int64_t)q * (gain + step), 14))
+            return 0;
+    }
+    return 1;
+}
+
+/*
+ * Draw one feedback sample that sits at a given offset from a rounding tie.
+ * Kind 0 places p = I^2 + Q^2 near 0x8000 modulo 2^16, and kinds 1 to 6 place
+ * the product of branch b and g near an odd multiple of 2^13, for b = 0 to 2
+ * and I or Q in turn.
+ */
+static uint32_t tie_sample(int kind, int64_t offset)
+{
+    for (long trial = 0; trial < TIE_TRIALS; trial++) {
+        int range = 2000 + (int)(next_random() % 30768);
+        int i = (int)(next_random() % (2 * (uint64_t)range + 1)) - range;
+        int q = (int)(next_random() % (2 * (uint64_t)range + 1)) - range;
+        int gain = gain_of(i, q);
+
+        if (kind == 0) {
+            while (!square_sum_residue((uint32_t)(0x8000 + offset)))
+                offset += offset > 0 ? -1 : 1;
+            uint32_t power = (uint32_t)(i * i) + (uint32_t)(q * q);
+            if ((int64_t)(power & 0xFFFF) - 0x8000 == offset && gain < 32767 && gain_visible(i, q, gain))
+                return pack(i, q);
+            continue;
+        }
+
+        int branch = (kind - 1) / 2;
+        int value = (kind - 1) % 2 ? q : i;
+        for (int b = 0; b < branch; b++)
+            value = saturate(round_shift((int64_t)value * gain, 14));
+        int64_t product = (int64_t)value * gain;
+        if (product != 0 && tie_offset(product, 14) == offset)
+            return pack(i, q);
+    }
+    fprintf(stderr, "make_cases: no sample for tie kind %d at offset %" PRId64 "\n", kind, offset);
+    exit(1);
+}
+
+/*
+ * PA capture with every other feedback sample replaced by one on a rounding
+ * tie, behind long skips filled with random words.
+ */
+static void tie_capture(struct case_inputs *inputs, int counts[TIE_KINDS])
+{
+    static struct complex_value t[HISTORY + SAMPLES];
+    static struct complex_value x[HISTORY + SAMPLES];
+
+    band_limited(7000, 0.2, t, HISTORY + SAMPLES);
+    power_amplifier(t, x, HISTORY + SAMPLES, 0.85, 1.5);
+
+    for (int s = 0; s < inputs->skip_fb; s++)
+        inputs->fb[s] = (uint32_t)next_random();
+    for (int s = 0; s < inputs->skip_pd; s++)
+        inputs->pd[s] = (uint32_t)next_random();
+
+    for (int n = 0; n < SAMPLES; n++) {
+        set_sample(inputs->fb, inputs->skip_fb, n, quantize(x[HISTORY + n].re), quantize(x[HISTORY + n].im));
+        set_sample(inputs->pd, inputs->skip_pd, n, quantize(t[HISTORY + n].re), quantize(t[HISTORY + n].im));
+        if (n % 2 == 1) {
+            int kind = (n / 2) % TIE_KINDS;
+            inputs->fb[inputs->skip_fb + n] = tie_sample(kind, tie_target(kind == 0 ? 12 : 10));
+            counts[kind]++;
+        }
+    }
+}
+
 static void zero_capture(struct case_inputs *inputs)
 {
     static struct complex_value t[HISTORY + SAMPLES];
@@ -271,6 +400,21 @@ static uint32_t late_pivot_lambda(const struct case_inputs *inputs, int column)
     float lambda = -sqrtf(enter * leave);
     printf("  column %d stops for LAMBDA in [%g, %g), chose %g\n", column, enter, leave, lambda);
     return float_word(lambda);
+}
+
+/* Report whether the solve of a case stops at a pivot */
+static int solve_stops(const struct case_inputs *inputs)
+{
+    static struct capture capture;
+    static struct result result;
+
+    model_capture(inputs, &capture);
+    model_run(&capture, &result);
+    if (result.pivot_error) {
+        fprintf(stderr, "make_cases: solve stops at column %d\n", result.pivot_index);
+        return 1;
+    }
+    return 0;
 }
 
 static void write_stream(FILE *file, const uint32_t *words, int count)
@@ -368,5 +512,21 @@ int main(int argc, char **argv)
     pa_capture(&inputs, 7000, 0.85);
     inputs.lambda = late_pivot_lambda(&inputs, 5);
     write_case("late_pivot", seed, &inputs);
+    /* Write a capture on the rounding ties, behind long skips */
+    seed = 0x6006;
+    random_state = seed;
+    memset(&inputs, 0, sizeof inputs);
+    inputs.skip_fb = 0x2D3;
+    inputs.skip_pd = 0x15A;
+    inputs.lambda = float_word(0x1p-12f);
+    int tie_counts[TIE_KINDS] = {0};
+    tie_capture(&inputs, tie_counts);
+    write_case("rounding_ties", seed, &inputs);
+    printf("  tie samples by kind:");
+    for (int kind = 0; kind < TIE_KINDS; kind++)
+        printf(" %d", tie_counts[kind]);
+    printf("\n");
+    if (solve_stops(&inputs))
+        return 1;
     return 0;
 }
