@@ -23,3 +23,14 @@ run_simulation    = $(SIMULATOR_TOOL) sim $(1)
 
 # Tool versions, for the run logs
 tool_versions     = { $(SYNTHESIS_TOOL) --version; $(LAYOUT_TOOL) -version; $(EQUIVALENCE_TOOL) --version; $(SIMULATOR_TOOL) --version; } 2>&1
+
+# Four-state reset check
+XCHECK_DIR       ?= build/xcheck
+XCHECK_SEED      ?= 1
+XCHECK_ARGS      ?=
+run_xcheck        = $(SIMULATOR_TOOL) sim -f tests/xcheck/dpda_xcheck.f --top dpda_xcheck_tb --seed $(XCHECK_SEED) --threads $(NUM_CORES) $(XCHECK_ARGS)
+
+.PHONY: xcheck-sim
+xcheck-sim:
+	@mkdir -p $(XCHECK_DIR)
+	$(run_xcheck) 2>&1 | tee $(XCHECK_DIR)/xcheck.log
