@@ -22,8 +22,8 @@ sdc = ["constraints/dpda_shift.sdc"]
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.05]
+output_ns = [0.0, 0.05]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
