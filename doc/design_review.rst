@@ -24,8 +24,9 @@ column names the test or run that covers it and whether that has passed.
        select and lag from a per-pass table, and a pass reads A and up to
        three B streams. Passes are 53, 40, 32, 28, 24, 20, 20 and 16 for
        3 to 10 lanes.
-     - Bench run ``workload`` (``bench_update_cycles`` at eight lanes) and
-       the lane-count simulation at 3, 7 and 10 lanes (tests/lanes).
+     - Bench run ``workload`` (119,210 cycles at three lanes, bound
+       134,000) and the lane-count simulation at 3, 7 and 10 lanes
+       (tests/lanes). Both pass.
    * - R2
      - The kit's SRAM models OR each write into the old word, so L written
        over A reads back wrong and a second capture ORs onto the first.
@@ -34,8 +35,8 @@ column names the test or run that covers it and whether that has passed.
        on a write, returns the old word on a read during a write and gives X
        without an access. The models are named in the sign-off configuration
        and used in every simulation.
-     - Bench run with two captures of different data and two updates, each
-       checked bit for bit, with L and D read back.
+     - Bench run ``workload``: two captures of different data and two
+       updates, each checked bit for bit, with L and D read back. Passes.
    * - R3
      - A compute reset just after a fabric edge lets ``link_in_ready`` accept
        words that the cleared FIFO drops, a cleared Gray pointer shows a
@@ -45,9 +46,11 @@ column names the test or run that covers it and whether that has passed.
        sides clear while either reset is seen, and the link reopens after a
        ready exchange. Framing on the fabric side drops the rest of a cut
        inbound packet and pads a cut outbound packet, then sends ABORTED.
-     - Bench runs with each reset alone in mid-traffic, swept over a
-       transfer between the clocks, both together at the minimum length from
-       a random start, and an access in the first cycle after each reset.
+     - Bench run ``resets``: each reset alone in mid-traffic, swept over a
+       transfer between the clocks in 30 steps, both together at the minimum
+       length from a random start, and an access in the first cycle after
+       each reset. Passes, with the link reopened at most 7 fabric cycles
+       after a reset.
    * - R4
      - An ICG near a group root with no matched delay on free branches gives
        about 75 ps of skew, nested gates give about 390 ps of insertion, and
@@ -66,26 +69,29 @@ column names the test or run that covers it and whether that has passed.
      - The correlation memory, both head and tail memories and the fill unit
        stand in the strip east of the stream row, so the band below starts
        near 50%.
-     - The first placement run, with utilization by region.
+     - The first placement run (runs/02-first-placement.rst): the band below
+       the row starts at 53%.
    * - R6
      - An 8-lag pass followed by a 7-lag pass gates lane 0 while the previous
        pass's sums still shift out.
      - minor
      - The unload registers stay on the ungated clock. Only multipliers and
        accumulators are gated.
-     - Bench run ``workload``, with all 154 correlations read back.
+     - Bench run ``workload``, with all 154 correlations read back. Passes.
    * - R7
      - ``link_out_ready`` low in the middle of a COEFFS packet lets the next
        update overwrite the coefficients being sent.
      - minor
      - An UPDATE is refused with BUSY while a COEFFS packet is unsent.
-     - Bench run that holds ``link_out_ready`` low across an UPDATE.
+     - Bench run ``errors`` holds ``link_out_ready`` low after ten COEFFS
+       words across an UPDATE. Passes.
    * - R8
      - A 740 ps crossing bound with ``-ignore_clock_latency`` leaves launch
        skew out, so a synchronizer can see a Gray value that never existed.
      - minor
      - Pointer and FIFO-word paths get ``set_max_delay`` of 600 ps.
-     - Sign-off checks sdc and constrained.
+     - Sign-off checks sdc and constrained, which pass in the early run on
+       the placed design.
    * - R9
      - No map onto four single-port banks serves a right-looking update's
        two reads and one write a cycle.
@@ -93,19 +99,20 @@ column names the test or run that covers it and whether that has passed.
      - The pivot column, y and c are held in registers, so the banks see one
        streamed read and one write a cycle, and a read that meets the write
        in one bank waits a cycle.
-     - The workload's update cycle count and the plan's derivation of the
-       solver cycles.
+     - The solver takes 7,603 cycles in its unit bench, and the workload's
+       update count includes it.
    * - R10
      - A synchronous reset during a pass leaves an idle lane's gated
        pipeline unchanged.
      - minor
      - The synchronized reset is ORed into every gate enable.
-     - Bench run that resets the compute domain during a pass with an idle
-       lane, then checks a full update, and gate-level runs from all ones.
+     - Bench run ``resets`` resets the compute domain in the one-job pass
+       of group 0, then checks a full update. Passes. The gate-level runs
+       from all ones have not been made.
    * - R11
      - The macro area is 21,871 um2 from the LEF outlines, the logic budget
        is about 550 ps, not 680, and the clock root belongs on the spine.
      - minor
      - The core is sized as (cells + macros + taps) / 0.62, stages are
        planned for 550 ps, and the west pins stand level with the spine.
-     - The utilization script and placed timing at SS.
+     - The utilization script and placed timing at SS (WNS +8.9 ps).
