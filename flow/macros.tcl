@@ -15,6 +15,35 @@ proc master_size {master_name} {
 proc place_one_macro {inst x y orientation} {
   puts [format "macros: %-40s %-6s at %8.3f %8.3f" [$inst getName] $orientation $x $y]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  snap_to_tracks $inst
+}
+
+proc snap_to_tracks {inst} {
+  set pitch [ord::microns_to_dbu 0.048]
+  set offset [ord::microns_to_dbu 0.012]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+      set box [$iterm getBBox]
+      set center [expr {([$box yMin] + [$box yMax]) / 2}]
+      break
+    }
+  }
+  set remainder [expr {($center - $offset) % $pitch}]
+  if {$remainder == 0} {
+    return
+  }
+  lassign [$inst getLocation] x y
+  set core [[ord::get_db_block] getCoreArea]
+  if {$y - $remainder >= [$core yMin]} {
+    set y [expr {$y - $remainder}]
+  } else {
+    set y [expr {$y + $pitch - $remainder}]
+  }
+  set status [$inst getPlacementStatus]
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  puts [format "macros: %s moved to y %.3f to put its pins on M4 tracks" [$inst getName] [ord::dbu_to_microns $y]]
 }
 
 # Check the macro count
@@ -45,9 +74,11 @@ lassign [master_size fakeram_256x128] corr_width corr_height
 lassign [master_size fakeram7_128x64] ht_width ht_height
 set y [expr {$core_uy - $corr_height}]
 place_one_macro [lindex $corr_macros 0] [expr {$core_ux - $corr_width}] $y MX
+set y [ord::dbu_to_microns [[[lindex $corr_macros 0] getBBox] yMin]]
 foreach inst $ht_macros {
-  set y [expr {$y - $ht_height}]
+  set y [expr {$y - $ht_height - 0.192}]
   place_one_macro $inst [expr {$core_ux - $ht_width}] $y MX
+  set y [ord::dbu_to_microns [[$inst getBBox] yMin]]
 }
 
 # Place the matrix banks along the south edge, east end
