@@ -369,3 +369,70 @@ gate. There is exactly one gating level.
 
 Fifteen scan chains run on ``compute_clk`` and one on ``fabric_clk``. No
 chain ends on a synchronizer's first stage.
+
+Floorplan
+---------
+
+The core is sized from the synthesized three-lane netlist as (cells + macros
++ taps) / 0.62, with the macros at their LEF outlines:
+(12,011 + 21,871 + 177) / 0.62 = 54,934 um2. Portrait at 1.5 and snapped to
+whole sites (0.054 um) and rows (0.27 um), that is 191.43 x 287.01 um, with a
+1.08 um margin to the die. Scan flops add about 1,440 um2 after the swap, so
+placement starts near 65%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+     - Size
+   * - North band
+     - the five stream memories in a row flush with the north edge, capture
+       memories westmost, pins facing two 20 um channels, clock pins at the
+       south end
+     - 141.65 x 166.6 um
+   * - North-east strip
+     - the correlation memory and the two head and tail memories stacked
+       flush with the east edge, with the fill unit beside them
+     - 49.8 um wide
+   * - Spine
+     - stream registers and lag delay line, with the compute clock root
+     - just south of the row
+   * - Lanes and solver
+     - the band below the row
+     - 120.4 um tall
+   * - South
+     - the four matrix banks at the east in facing pairs, the link and the
+       fabric domain west of center under the link pins
+     - 42 um tall
+
+Every macro sits flush with an edge or another macro, or leaves a channel of
+at least 14 um so that its rows get taps, and moves by less than one track
+pitch so that its M4 pins lie on the routing tracks. Channel mouths have soft
+blockages. The capture pins, ``compute_clk`` and ``compute_rst_n`` stand on
+the west edge level with the spine, and the link, scan, ``fabric_clk`` and
+``fabric_rst_n`` pins on the south edge, west of center. Signals use M1 to
+M7. The grid has M1 and M2 rails, M8 and M9 straps 10.8 um apart, and via
+stacks down to the rails and to the macros' M4 power pins.
+
+Clock tree
+----------
+
+The twelve macro clock pins are taken off ``compute_clk`` before the tree is
+built, and each gets a BUFx12f leaf of its own afterwards, driven from the
+tree net above the nearest ungated registers, so that every macro lands at
+the registers' depth. The tree has seven LVT buffer levels above every
+register, with the three lane clock gates at one depth below five of them.
+No register has two gates above it and no macro is clocked behind a gate.
+
+The budget is 380 ps of insertion and 60 ps of skew at SS and at FF. Seven
+buffer levels of about 40 ps at SS leave room for the gate and the wires.
+The measured figures are in the README.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 22e26ae, the last change that a run called
+for. The measured area at freeze is 12,011 um2 of cells in 81,474 cells at
+synthesis and 13,635 um2 in 85,993 cells placed, which fixes the outline
+above. From then on an RTL change names its reason in its commit.
