@@ -92,14 +92,14 @@ set leaf_count 0
 set chain 0
 foreach flops $chains {
   set chain_buffer [odb::dbInst_create $block $enable_master scan_enable_chain_$chain]
-  set chain_net [odb::dbNet_create $block scan_enable_chain_$chain]
+  set chain_net [odb::dbNet_create $block scan_enable_chain_net_$chain]
   [$chain_buffer findITerm A] connect $enable_net
   [$chain_buffer findITerm Y] connect $chain_net
   set leaves {}
   for {set first 0} {$first < [llength $flops]} {incr first $scan_enable_leaf_fanout} {
     set run [lrange $flops $first [expr {$first + $scan_enable_leaf_fanout - 1}]]
     set leaf [odb::dbInst_create $block $enable_master scan_enable_leaf_$leaf_count]
-    set leaf_net [odb::dbNet_create $block scan_enable_leaf_$leaf_count]
+    set leaf_net [odb::dbNet_create $block scan_enable_leaf_net_$leaf_count]
     [$leaf findITerm A] connect $chain_net
     [$leaf findITerm Y] connect $leaf_net
     foreach inst $run {
