@@ -34,3 +34,14 @@ run_xcheck        = $(SIMULATOR_TOOL) sim -f tests/xcheck/dpda_xcheck.f --top dp
 xcheck-sim:
 	@mkdir -p $(XCHECK_DIR)
 	$(run_xcheck) 2>&1 | tee $(XCHECK_DIR)/xcheck.log
+
+# Scan shift on the routed netlist
+SCAN_BUILD       ?= build/scan
+SCAN_SEED        ?= 1
+run_scan_shift    = $(SIMULATOR_TOOL) sim -f $(SCAN_BUILD)/scan_shift.f --top scan_shift_tb --seed $(SCAN_SEED) --threads $(NUM_CORES) -nospecify
+
+.PHONY: scan-shift
+scan-shift:
+	SCAN_BUILD=$(SCAN_BUILD) tests/scan/prepare.sh
+	$(run_scan_shift) 2>&1 | tee $(SCAN_BUILD)/scan_shift.log
+	grep -q '^SCAN PASS' $(SCAN_BUILD)/scan_shift.log
