@@ -63,3 +63,14 @@ before the clock tree. A record of each run stands beside this table.
      - not run
      - 85,993
      - 13,635 cells
+   * - 04-cts-route
+     - 63a7b8c
+     - 3
+     - detailed route and GDS (``make finish``)
+     - +21.4 (routed, extracted, SS)
+     - 0
+     - +4.9 (FF)
+     - 7 edges over adjusted capacity, all with free tracks
+     - 0
+     - 91,969
+     - 36,304 with macros

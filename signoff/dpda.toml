@@ -58,7 +58,8 @@ reason = "asynchronous reset pins, each synchronized in both domains"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link.u_in_fifo.write_gray", "u_link.u_in_fifo.read_gray", "u_link.u_out_fifo.write_gray", "u_link.u_out_fifo.read_gray", "u_link.compute_ready", "u_link.fabric_ready"]
-reason = "Gray pointers and ready flags through two-flop synchronizers"
+gated_by = ["u_link.compute_open", "u_link.fabric_ready", "u_*reset*sync.second_stage*"]
+reason = "Gray pointers and ready flags through two-flop synchronizers, cleared while the link is closed"
 
 [[crossing]]
 scheme = "qualified"
