@@ -131,14 +131,15 @@ signoff: finish views xcheck
 xcheck: xcheck-sim
 
 # What CI runs
-# The function checks, the flow at full size through detailed routing, the
+# The function checks, the flow at full size through detailed routing and the
+# GDS, the
 # early check on the placed design, the floorplan and scan check, the layout
-# checks of sign-off on the routed design, and equivalence of its netlist.
+# checks of sign-off on the final design, and equivalence of the routed netlist.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-function
-	$(MAKE) route NUM_CORES=8
+	$(MAKE) finish NUM_CORES=8
 	$(MAKE) early floorplan-check
-	signoff run $(SIGNOFF) -D layout=5_route --only placement,macros,grid,routing,slack,constrained -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-layout
+	signoff run $(SIGNOFF) --only placement,macros,grid,routing,slack,constrained -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-layout
 	$(MAKE) eqcheck-route
 
 clean:

@@ -12,6 +12,11 @@ set_design_parasitics
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use_cells
 
+# Buffer the ports
+# Sign-off wants a cell between every switching port and the logic, and
+# link_in_valid went straight into the link's logic without one.
+buffer_ports
+
 # Place globally, timing driven
 puts "place: first global placement"
 global_placement -timing_driven -density $place_density

@@ -58,7 +58,9 @@ set placed_utilization_limit 0.70
 # Channels between facing pin edges are 20 um, so the rows in them keep taps after the halo.
 set macro_channel 20.0
 set macro_halo 1.0
-set macro_flush_tolerance 0.1
+# Stacked memories may stand 0.192 um apart, which the router needs between
+# their pin columns, and still count as flush: no row fits in the gap.
+set macro_flush_tolerance 0.2
 
 # Pins
 set west_pin_layer M4

@@ -8,7 +8,7 @@ layout = "6_final"
 [files]
 synth = "build/dpda/1_synth.v"
 def = "build/dpda/$layout.def"
-gds = "build/dpda/6_final.gds"
+gds = "build/dpda/$layout.gds"
 
 [[mode]]
 name = "func"
