@@ -2,7 +2,7 @@ First sign-off runs
 ===================
 
 The first whole run (``signoff run signoff/dpda.toml``, layout of commit
-63a7b8c) took about an hour at four jobs. Every check that reads the final
+f963e14) took about an hour at four jobs. Every check that reads the final
 netlist stopped at once:
 
 .. code-block:: none
@@ -23,7 +23,7 @@ The checks that had stopped were then run alone on the rebuilt layouts.
    :header-rows: 1
 
    * - Check
-     - Whole run, 63a7b8c
+     - Whole run, f963e14
      - Partial runs on the rebuilt layouts
    * - lock, design, bench, coverage, size
      - pass

@@ -74,3 +74,14 @@ before the clock tree. A record of each run stands beside this table.
      - 0
      - 91,969
      - 36,304 with macros
+   * - 05-first-signoff
+     - 4ca1103
+     - 3
+     - GDS, ports buffered
+     - +22.3 (routed, extracted, SS)
+     - 0
+     - +6.6 (FF)
+     - 7 edges over adjusted capacity, all with free tracks
+     - 0
+     - about 92,000
+     - 36,300 with macros
