@@ -56,17 +56,18 @@ set_output_delay -clock fabric_clk -min 0 $link_outputs
 # Scan ports
 # Chains 0 to 14 run on compute registers and chain 15 on fabric ones. With
 # scan_en held low nothing shifts, but the scan inputs still reach SI pins, so
-# both ends get a small budget against their chain's clock.
+# both ends get a small budget against the mean arrival of their chain's clock.
 set compute_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set compute_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay -clock compute_clk -max 50 $compute_scan_in
-set_input_delay -clock compute_clk -min 0 $compute_scan_in
-set_input_delay -clock fabric_clk -max 50 [get_ports {scan_in[15]}]
-set_input_delay -clock fabric_clk -min 0 [get_ports {scan_in[15]}]
-set_output_delay -clock compute_clk -max 50 $compute_scan_out
-set_output_delay -clock compute_clk -min 0 $compute_scan_out
-set_output_delay -clock fabric_clk -max 50 [get_ports {scan_out[15]}]
-set_output_delay -clock fabric_clk -min 0 [get_ports {scan_out[15]}]
+set fabric_outside [at_mean_arrival fabric_clk]
+set_input_delay {*}$compute_outside -max 50 $compute_scan_in
+set_input_delay {*}$compute_outside -min 0 $compute_scan_in
+set_input_delay {*}$fabric_outside -max 50 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$compute_outside -max 50 $compute_scan_out
+set_output_delay {*}$compute_outside -min 0 $compute_scan_out
+set_output_delay {*}$fabric_outside -max 50 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
 
 # Reset pins
 # Both resets assert asynchronously through the reset synchronizers. Bound the

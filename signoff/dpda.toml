@@ -24,7 +24,6 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 0.05]
 output_ns = [0.0, 0.05]
-against = "pin"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
