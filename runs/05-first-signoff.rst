@@ -34,7 +34,7 @@ The checks that had stopped were then run alone on the rebuilt layouts.
    * - slack (func and shift, SS and FF), corners, clocks, constrained,
        exceptions
      - pass (42 of 42 slack items)
-     - 
+     - slack passes again on the layout of 4ca1103 (42 of 42)
    * - rtl, structure, equiv, power
      - stopped (netlist names)
      - pass (rtl with 1,196 of 51,153 points on random cycles)
@@ -43,10 +43,10 @@ The checks that had stopped were then run alone on the rebuilt layouts.
      - pass, once the link synchronizers' clears are listed under gated_by
    * - parasitics
      - fail (723 nets, the duplicated names)
-     - see the layout run below
+     - pass on the layout of 4ca1103
    * - electrical
      - fail (port buffer on ``link_in_valid``)
-     - see the layout run below
+     - pass on the layout of 4ca1103 (13 of 13)
    * - sdc
      - fail (scan budgets against the mean arrival)
      - fixed in the configuration, not yet re-run
@@ -54,8 +54,11 @@ The checks that had stopped were then run alone on the rebuilt layouts.
      - synthesized netlist passes from three random starts and all ones,
        final netlist stopped (netlist names)
      - not yet re-run
-   * - ir, drc, mutants, goals, record
-     - see below
+   * - ir
+     - stopped (netlist names)
+     - pass, 2.50% (17.5 mV) at 130.5 mW, fed at the block's M9 pins
+   * - drc, goals, record
+     - had not reported when this record was written
      - 
 
 The locked goal ``bench_update_cycles`` (64,000) is the bound for eight lanes
