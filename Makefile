@@ -29,7 +29,7 @@ export SYNTH_NETLIST = $(CURDIR)/$(RESULTS)/1_synth.v
 export SDC_FILE      = $(CURDIR)/$(FUNC_SDC)
 export SHIFT_SDC_FILE = $(CURDIR)/$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place cts route finish views eqcheck eqcheck-route early floorplan-check pictures signoff ci slvt xcheck clean FORCE
+.PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check pictures signoff ci slvt xcheck clean FORCE
 .DEFAULT_GOAL := all
 all: finish
 
@@ -97,11 +97,11 @@ $(RESULTS)/views/$(DESIGN_TOP).lef: $(STAMPS)/views.md5
 # Equivalence of the synthesized and the routed netlist with the RTL
 EQUIVALENCE_ENV = EQUIVALENCE_CLOCKS="'compute_clk', 'fabric_clk'" EQUIVALENCE_RESET="compute_rst_n: 0, fabric_rst_n: 0" SYNTH_STAGES=$(RESULTS)/synth_stages
 
-eqcheck: $(RESULTS)/1_synth.v
-	$(EQUIVALENCE_ENV) $(call run_equivalence,$<,$(RESULTS)/eqcheck_synth)
+equivalence: $(RESULTS)/1_synth.v
+	$(EQUIVALENCE_ENV) $(call run_equivalence,$<,$(RESULTS)/equivalence_synth)
 
-eqcheck-route: $(RESULTS)/5_route.odb
-	$(EQUIVALENCE_ENV) $(call run_equivalence,$(RESULTS)/5_route.v,$(RESULTS)/eqcheck_route)
+equivalence-route: $(RESULTS)/5_route.odb
+	$(EQUIVALENCE_ENV) $(call run_equivalence,$(RESULTS)/5_route.v,$(RESULTS)/equivalence_route)
 
 # SLVT share of the latest netlist or layout
 slvt: $(RESULTS)/1_synth.v
@@ -140,7 +140,7 @@ ci:
 	$(MAKE) finish NUM_CORES=8
 	$(MAKE) early floorplan-check
 	signoff run $(SIGNOFF) --only placement,macros,grid,routing,slack,constrained -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-layout
-	$(MAKE) eqcheck-route
+	$(MAKE) equivalence-route
 
 clean:
 	rm -rf $(RESULTS)
