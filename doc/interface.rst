@@ -6,7 +6,7 @@ configuration registers, arm a capture, start an update and read back the
 coefficients, all as packets of 64-bit words on ``fabric_clk``. The capture
 streams arrive on ``compute_clk`` from the abutting datapath. This document
 gives everything that you see at the ports, fully enough to verify the block
-from it. The algorithm and number formats are in the plan (doc/plan.rst).
+from it. The algorithm and number formats are in the plan.
 
 Ports
 -----
@@ -312,15 +312,25 @@ Registers cannot be read back.
 Capture
 -------
 
-After CAPTURE the block drops the first SKIP_FB samples with
-``cap_fb_valid`` high and stores the next 2,048 at addresses 0 to 2047 of the
-feedback memory. The predistorter stream is handled in the same way with
-SKIP_PD, independently. A sample is counted if it comes at least 20 ns after
-the last word of the CAPTURE packet is accepted on the link. Which earlier
-samples are counted is not specified, so hold the valid inputs low for that
-time. Samples are not stored outside a capture, and never while the compute
-domain is in reset. CAPTURE_DONE is queued when both streams
-are complete.
+After CAPTURE the capture is armed within 20 ns of the last word of the
+CAPTURE packet being accepted on the link. Both streams start counting in the
+first cycle after that in which ``cap_fb_valid`` is high. From that cycle on,
+the block drops the first SKIP_FB samples with ``cap_fb_valid`` high and
+stores the next 2,048 at addresses 0 to 2047 of the feedback memory, and it
+drops the first SKIP_PD samples with ``cap_pd_valid`` high and stores the next
+2,048 in the predistorter memory. A predistorter sample in the starting cycle
+counts, and one before it does not.
+
+The pairing of the two stored streams therefore depends only on the skip
+counts and on the timing of the predistorter stream against the feedback
+stream, and not on when the command arrives. For example, with each stream
+valid one cycle in three and predistorter sample k one cycle after feedback
+sample k, skip counts of zero store feedback k with predistorter k at every
+phase of the command. With predistorter sample k one cycle before feedback
+sample k instead, the same counts store feedback k with predistorter k + 1,
+and SKIP_FB one above SKIP_PD pairs them again. Samples are not stored outside
+a capture, and never while the compute domain is in reset. CAPTURE_DONE is
+queued when both streams are complete.
 
 Update
 ------
@@ -462,14 +472,21 @@ coefficients, which are unchanged.
 Resets
 ------
 
-Both resets are asynchronous in assertion and must be held low for at least
-16 ns. They can be applied alone or together, in any order.
+Both resets must be held low for at least 16 ns, with both clocks running.
+They can be applied alone or together, in any order. A reset acts at once in
+its own domain. The other domain sees it through a two-flop synchronizer,
+within three of its own clock cycles on assertion as on release, so that
+logic that keeps running never sees a reset change between two of its clock
+edges. For the same reason ``link_in_ready``, ``link_out_valid`` and
+``link_out_data`` change only just after a ``fabric_clk`` edge, except that
+``fabric_rst_n`` drops ``link_in_ready`` and ``link_out_valid`` at once.
 
-While either reset is low, and until both domains are out of reset and have
-exchanged a ready flag, the link is closed: ``link_in_ready`` is low, both link
-FIFOs are empty, and nothing that was in them is delivered. The link reopens
-at most 16 ``fabric_clk`` cycles after the later reset rises, with the
-compute clock running.
+The link closes within three ``fabric_clk`` cycles of either reset falling:
+``link_in_ready`` goes low, and nothing that was in the link FIFOs is
+delivered. Each side clears its end of the FIFOs only after the other side
+has closed, and it reopens only after the other side has cleared, so a word
+that is left over from before the reset never appears as a new one. The link
+reopens at most 16 ``fabric_clk`` cycles after the later reset rises.
 
 .. list-table::
    :header-rows: 1
@@ -484,12 +501,12 @@ compute clock running.
      - abandoned, coefficients invalid
      - continues, and its packets are sent once the link reopens
    * - inbound packet
-     - words already accepted are lost, and the rest of the packet is
-       dropped when it arrives
+     - words already accepted, and those accepted until the link closes, are
+       lost, and the rest of the packet is dropped when it arrives
      - lost, and the block expects a header once the link reopens
    * - outbound packet
-     - the word on the port is sent unchanged, the rest of the packet as
-       zero words, then ABORTED
+     - the word on the port, and those that reach it until the link closes,
+       are sent unchanged, the rest of the packet as zero words, then ABORTED
      - abandoned, the block starts the next packet with a header. A COEFFS
        packet is dropped with its UPDATE_DONE, and coefficients unsent is
        cleared
@@ -500,8 +517,9 @@ compute clock running.
 ``link_out_valid`` is low while ``fabric_rst_n`` is low. A compute reset that
 cuts an outbound packet causes exactly one ABORTED packet. A packet has
 started once its header is on the port. A packet that was queued but not
-started when a compute reset came is lost without ABORTED, and one queued
-but not started when a fabric reset came is sent after the link reopens.
+started when the link closed for a compute reset is lost without ABORTED, and
+one queued but not started when a fabric reset came is sent after the link
+reopens.
 A compute reset leaves the memories as they were, so READ returns the
 stored words afterwards, but the capture-stored and coefficients-valid
 flags are clear.

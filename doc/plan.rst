@@ -325,25 +325,34 @@ Clocks, resets and modes
 asynchronous FIFOs of eight 64-bit words, with Gray-coded pointers through
 two-flop synchronizers. The clocks are asynchronous.
 
-Each reset pin is synchronized in both domains by an
-asynchronous-assert, synchronous-release synchronizer. Either pin closes the
-link at once. Both FIFOs are cleared on both sides while either reset is
-seen, and the link reopens only after both domains are out of reset and have
-exchanged a ready flag. Packet framing, the word count of the packet in
-flight each way, lives on the fabric side and is reset only by
-``fabric_rst_n``.
+Each reset pin is synchronized in its own domain by an asynchronous-assert,
+synchronous-release synchronizer, so the pin resets its domain at once. The
+other domain, whose logic keeps running, sees the pin through a plain
+two-flop synchronizer on assertion as well as release. A reset that entered
+running logic between its clock edges could close ``link_in_ready`` after the
+sender had sampled it high, or upset the compute side's command decoder in
+mid-word, so that the two ends no longer agreed on the words transferred.
+This departs from the architecture's first plan, which synchronized each pin
+in both domains with an asynchronous clear.
 
-Both pins assert the synchronizers of both domains at once, and every
-pointer and flag synchronizer of the link is cleared locally while the link
-is closed. The compute side reopens only after it has seen the fabric ready
-flag low and then high again after its own reset, so it never reads a stale
-pointer. A pulse therefore only has to clear the asynchronous-clear flops,
-and pulses of 0.3 to 2 ns were seen to work in the link's own bench. The
-16 ns minimum leaves margin over the round trip that the original plan
-allowed (three fabric, three compute and three fabric cycles, 14.2 ns). The
-link reopens after two synchronizer edges of release, two to carry the
-ready flag across, one for the flag register and one for ``link_in_ready``,
-seven ``fabric_clk`` cycles at most.
+Either pin closes the link within three cycles of the clock on the far side.
+Each side has a ready flag that it drops as it closes. A side clears its own
+end of both FIFOs while it sees the other flag low, which is only once the
+other side has closed, and it raises its own flag again only after it has
+seen the other one low. The compute side opens when it sees the fabric flag
+high. Neither side can therefore take a pointer that the other is still
+moving, or read a pointer that the other has not yet cleared. Packet framing,
+the word count of the packet in flight each way, lives on the fabric side and
+is reset only by ``fabric_rst_n``. It counts every word that crossed the port
+before the link closed, drops the rest of a cut inbound packet and pads a cut
+outbound packet.
+
+The 16 ns minimum covers the round trip of a close: three fabric cycles to
+see a compute reset and drop the fabric flag, and three compute cycles to
+carry the flag back (8.2 ns), or the same the other way for a fabric reset.
+The link reopens after the release synchronizer, two edges to carry the
+compute flag across, one for the fabric flag and one for ``link_in_ready``,
+within seven ``fabric_clk`` cycles of the later release.
 
 Apart from those synchronizers all logic uses a synchronous reset, because
 ASAP7 scan flops have no asynchronous reset. Clock gates are the kit's ICG

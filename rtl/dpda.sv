@@ -25,9 +25,7 @@ module dpda #(
 );
 
   logic compute_reset;
-  logic compute_reset_fabric;
   logic fabric_reset;
-  logic fabric_reset_compute;
 
   logic        link_open;
   logic        in_valid;
@@ -134,17 +132,11 @@ module dpda #(
   logic [3:0][63:0]      mat_wdata;
   logic [3:0][63:0]      mat_rdata;
 
-  // Reset synchronizers, each pin in both domains
+  // Reset synchronizers, each pin in its own domain
   dpda_reset_sync u_compute_reset_sync (
     .clk           (compute_clk),
     .async_reset_n (compute_rst_n),
     .reset         (compute_reset)
-  );
-
-  dpda_reset_sync u_fabric_reset_compute_sync (
-    .clk           (compute_clk),
-    .async_reset_n (fabric_rst_n),
-    .reset         (fabric_reset_compute)
   );
 
   dpda_reset_sync u_fabric_reset_sync (
@@ -153,17 +145,11 @@ module dpda #(
     .reset         (fabric_reset)
   );
 
-  dpda_reset_sync u_compute_reset_fabric_sync (
-    .clk           (fabric_clk),
-    .async_reset_n (compute_rst_n),
-    .reset         (compute_reset_fabric)
-  );
-
   // Packet link
   dpda_link u_link (
     .fabric_clk           (fabric_clk),
     .fabric_reset         (fabric_reset),
-    .compute_reset_fabric (compute_reset_fabric),
+    .compute_rst_n        (compute_rst_n),
     .link_in_valid        (link_in_valid),
     .link_in_data         (link_in_data),
     .link_in_ready        (link_in_ready),
@@ -172,7 +158,7 @@ module dpda #(
     .link_out_ready       (link_out_ready),
     .compute_clk          (compute_clk),
     .compute_reset        (compute_reset),
-    .fabric_reset_compute (fabric_reset_compute),
+    .fabric_rst_n         (fabric_rst_n),
     .link_open            (link_open),
     .in_valid             (in_valid),
     .in_data              (in_data),

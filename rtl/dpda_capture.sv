@@ -32,7 +32,28 @@ module dpda_capture (
     pd_data_q <= pd_data;
   end
 
+  // Common start on the first feedback sample
+  // Both streams begin counting in the cycle of the first feedback valid after
+  // the arm point, so that the pairing does not depend on when the command
+  // crossed from the fabric clock.
+  logic        armed;
+  logic        begin_count;
+
+  assign begin_count = armed & fb_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      armed <= 1'b0;
+    end else if (start) begin
+      armed <= 1'b1;
+    end else if (fb_valid_q) begin
+      armed <= 1'b0;
+    end
+  end
+
   // Per-stream skip and store counters
+  logic        fb_run;
+  logic        pd_run;
   logic        fb_active;
   logic [15:0] fb_skip;
   logic [10:0] fb_count;
@@ -44,9 +65,11 @@ module dpda_capture (
   logic        pd_store;
   logic        pd_last;
 
-  assign fb_store = fb_active & fb_valid_q & (fb_skip == 16'd0);
+  assign fb_run = fb_active | begin_count;
+  assign pd_run = pd_active | begin_count;
+  assign fb_store = fb_run & fb_valid_q & (fb_skip == 16'd0);
   assign fb_last = fb_store & (fb_count == 11'd2047);
-  assign pd_store = pd_active & pd_valid_q & (pd_skip == 16'd0);
+  assign pd_store = pd_run & pd_valid_q & (pd_skip == 16'd0);
   assign pd_last = pd_store & (pd_count == 11'd2047);
 
   always_ff @(posedge clk) begin
@@ -55,16 +78,20 @@ module dpda_capture (
       fb_skip <= '0;
       fb_count <= '0;
     end else if (start) begin
-      fb_active <= 1'b1;
+      fb_active <= 1'b0;
       fb_skip <= skip_fb;
       fb_count <= '0;
-    end else if (fb_active & fb_valid_q) begin
-      if (fb_skip != 16'd0)
-        fb_skip <= fb_skip - 16'd1;
-      else
-        fb_count <= fb_count + 11'd1;
-      if (fb_last)
-        fb_active <= 1'b0;
+    end else begin
+      if (begin_count)
+        fb_active <= 1'b1;
+      if (fb_run & fb_valid_q) begin
+        if (fb_skip != 16'd0)
+          fb_skip <= fb_skip - 16'd1;
+        else
+          fb_count <= fb_count + 11'd1;
+        if (fb_last)
+          fb_active <= 1'b0;
+      end
     end
   end
 
@@ -74,16 +101,20 @@ module dpda_capture (
       pd_skip <= '0;
       pd_count <= '0;
     end else if (start) begin
-      pd_active <= 1'b1;
+      pd_active <= 1'b0;
       pd_skip <= skip_pd;
       pd_count <= '0;
-    end else if (pd_active & pd_valid_q) begin
-      if (pd_skip != 16'd0)
-        pd_skip <= pd_skip - 16'd1;
-      else
-        pd_count <= pd_count + 11'd1;
-      if (pd_last)
-        pd_active <= 1'b0;
+    end else begin
+      if (begin_count)
+        pd_active <= 1'b1;
+      if (pd_run & pd_valid_q) begin
+        if (pd_skip != 16'd0)
+          pd_skip <= pd_skip - 16'd1;
+        else
+          pd_count <= pd_count + 11'd1;
+        if (pd_last)
+          pd_active <= 1'b0;
+      end
     end
   end
 

@@ -41,8 +41,10 @@ module dpda_link_framing (
   logic        load_pad;
   logic        load_abort;
 
-  // Close the inbound port at once on either reset
-  assign link_in_ready = ready & ~reset & ~compute_reset;
+  // Close the inbound port at once on a fabric reset
+  // A compute reset arrives through a synchronizer and closes the port at an
+  // edge, so that the sender and the framing count the same words.
+  assign link_in_ready = ready & ~reset;
   assign accept = link_in_valid & link_in_ready;
 
   // Register accepted words
