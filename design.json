@@ -63,14 +63,15 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 24,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=resets +seed=1",
       "+test=errors +seed=2",
       "+test=random +seed=3",
-      "+test=rounding +seed=4"
+      "+test=rounding +seed=4",
+      "+test=pairing +seed=5"
     ]
   },
   "spec": "doc/plan.rst",

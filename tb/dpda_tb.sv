@@ -12,6 +12,13 @@ module dpda_tb;
   localparam int PASS_CYCLES = 2070;
   localparam int IDLE_LANE_PASS = 13;
 
+  // Correlation passes at three lanes
+  localparam int PASS_COUNT = 53;
+
+  // Sample tags of the numbered capture streams
+  localparam logic [15:0] FEEDBACK_TAG = 16'hFB00;
+  localparam logic [15:0] OUTPUT_TAG = 16'hD000;
+
   logic        compute_clk;
   logic        compute_rst_n;
   logic        fabric_clk;
@@ -103,6 +110,7 @@ module dpda_tb;
   task automatic finish_run();
     host.check_quiet("end of run");
     $display("link reopened %0d times, at most %0d fabric cycles after reset", host.link.reopen_events, host.link.reopen_max);
+    $display("link ports changed between fabric_clk edges %0d times", host.link.port_changes);
     if (host.total_errors() == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -282,20 +290,23 @@ module dpda_tb;
   endtask
 
   // Inbound WRITE cut after a few words by one reset
-  task automatic cut_inbound(bit compute, bit fabric);
+  task automatic cut_inbound(bit compute, bit fabric, int payload, int taken);
     logic [63:0] words[$];
     int          target;
     int          waited;
 
-    words.push_back(host.header(host.OP_WRITE, 12, '0));
-    for (int i = 0; i < cut_words; i++)
-      case (i % 4)
-        0: words.push_back(host.header(host.OP_STATUS, 0, '0));
-        1: words.push_back(host.header(8'h06, 0, '0));
-        2: words.push_back(host.header(host.OP_UPDATE, 0, '0));
-        default: words.push_back(host.header(host.OP_READ, 0, 48'h0));
-      endcase
-    target = host.link.tx_accepted + 5;
+    words.push_back(host.header(host.OP_WRITE, payload, '0));
+    for (int i = 0; i < payload; i++)
+      if (payload == 3)
+        words.push_back(host.register_word(16'(i), i == 0 ? host.skip_fb : (i == 1 ? host.skip_pd : host.lambda)));
+      else
+        case (i % 4)
+          0: words.push_back(host.header(host.OP_STATUS, 0, '0));
+          1: words.push_back(host.header(8'h06, 0, '0));
+          2: words.push_back(host.header(host.OP_UPDATE, 0, '0));
+          default: words.push_back(host.header(host.OP_READ, 0, 48'h0));
+        endcase
+    target = host.link.tx_accepted + taken;
     host.link.send(words);
     waited = 0;
     while (host.link.tx_accepted < target && waited < 400) begin
@@ -303,10 +314,101 @@ module dpda_tb;
       waited++;
     end
     host.reset_pulse(compute, fabric, RESET_MIN_NS);
+    if (fabric && host.link.tx_accepted != target)
+      host.fail($sformatf("inbound cut after %0d words, planned after %0d", host.link.tx_accepted - target + taken, taken));
     host.wait_link_open();
-    host.status(compute ? "STATUS after inbound cut by compute reset" : "STATUS after inbound cut by fabric reset", compute, 8'h00);
+    host.status($sformatf("STATUS after a %0d-word WRITE cut after %0d words by %s reset", payload + 1, taken, compute ? "compute" : "fabric"),
+                compute, 8'h00);
     host.check_replies();
     host.check_quiet("inbound cut");
+  endtask
+
+  // Case 2: compute reset a set time ahead of the fabric edge that takes the next WRITE word
+  task automatic compute_reset_in_write(real ahead_ns, int taken, string label);
+    realtime edge_time;
+    int      target;
+    int      waited;
+
+    target = host.link.tx_accepted + taken;
+    host.write_case_registers();
+    waited = 0;
+    while (host.link.tx_accepted < target && waited < 100) begin
+      host.fabric_cycles(1);
+      waited++;
+    end
+    edge_time = $realtime;
+    host.wait_until(edge_time + 2.0 * FABRIC_HALF_NS - ahead_ns);
+    host.compute_rst_n = 0;
+    #(RESET_MIN_NS);
+    host.clear_of_fabric_edge();
+    host.compute_rst_n = 1;
+    host.wait_link_open();
+
+    // Both ends must agree on every word, so the block expects a header now
+    host.status(label, 1, 8'h00);
+    host.check_replies();
+    host.check_quiet(label);
+  endtask
+
+  // Case 4: COEFFS stalled after 12 words and cut by a fabric reset
+  task automatic coeffs_cut_by_fabric_reset();
+    realtime accepted;
+    int      waited;
+    int      taken_before;
+    int      received;
+    int      abandoned_before;
+
+    host.link.out_credit = 0;
+    host.link.out_hold = 1;
+    host.start_update(accepted);
+    waited = 0;
+    while (!(host.link.shown_valid && host.link.shown_word[63:56] == host.OUT_COEFFS) && waited < 70000) begin
+      host.fabric_cycles(1);
+      waited++;
+    end
+    if (!host.link.shown_valid) begin
+      host.fail("case 4: COEFFS never came");
+      host.link.out_hold = 0;
+      return;
+    end
+
+    // Take the header and 11 coefficients, then stall
+    taken_before = host.link.rx_words;
+    host.link.out_credit = 12;
+    waited = 0;
+    while (host.link.rx_words < taken_before + 12 && waited < 400) begin
+      host.fabric_cycles(1);
+      waited++;
+    end
+    host.fabric_cycles(20);
+    if (host.link.rx_remaining != 21)
+      host.fail($sformatf("case 4: COEFFS has %0d words left after 12 were taken", host.link.rx_remaining));
+    for (int i = 0; i < host.link.current.data.size(); i++)
+      if (host.link.current.data[i] !== host.expect_coef[i])
+        host.fail($sformatf("case 4: coefficient %0d is %h, expected %h", i, host.link.current.data[i], host.expect_coef[i]));
+
+    // Reset the fabric side alone
+    abandoned_before = host.link.abandoned;
+    received = host.link.rx_words;
+    host.reset_pulse(0, 1, RESET_MIN_NS);
+    host.link.out_hold = 0;
+    host.wait_link_open();
+    host.fabric_cycles(200);
+    if (host.link.abandoned != abandoned_before + 1)
+      host.fail("case 4: fabric reset did not cut the COEFFS packet");
+    if (host.link.rx_words != received)
+      host.fail($sformatf("case 4: %0d words sent after the fabric reset without a request", host.link.rx_words - received));
+
+    // Expect a new packet, with the coefficients valid and no longer unsent
+    host.status("case 4: STATUS after COEFFS cut by fabric reset", 1, host.FLAG_CAPTURE_STORED | host.FLAG_COEFFS_VALID);
+    host.check_replies();
+    if (host.link.rx_words != received + 1)
+      host.fail($sformatf("case 4: %0d words came back for one STATUS", host.link.rx_words - received));
+    host.coeffs_valid = 1;
+    host.read_coefficients(host.expect_coef, "case 4: after COEFFS cut");
+    host.check_replies();
+    host.check_quiet("case 4");
+    host.note("case 4: COEFFS cut by fabric reset, coefficients kept");
   endtask
 
   // Resets alone and together, in mid-traffic and across transfers
@@ -355,24 +457,20 @@ module dpda_tb;
     end
     host.note("reset sweeps done");
 
-    // Cut packets
-    host.write_case_registers();
-    cut_inbound(0, 1);
-    cut_outbound(0, 1);
-    cut_inbound(1, 0);
+    // Case 2: compute reset ahead of a fabric edge while a WRITE is taken
+    for (int step = 0; step < 20; step++) begin
+      offset = 0.1 + (step % 10) * 0.2;
+      compute_reset_in_write(offset, 1 + step / 10,
+                             $sformatf("case 2: compute reset %0.1f ns ahead of WRITE word %0d", offset, 2 + step / 10));
+    end
+    host.note("compute reset sweep across a WRITE done");
 
-    // Compute reset in the pass with an idle lane, then a checked update
+    // Cut packets, and case 4 inbound: a four-word WRITE cut after two words
     host.write_case_registers();
-    host.capture();
-    host.start_update(accepted);
-    host.wait_until(accepted + (BASIS_CYCLES + IDLE_LANE_PASS * PASS_CYCLES + PASS_CYCLES / 2) * compute_period_ns);
-    host.reset_pulse(1, 0, RESET_MIN_NS);
-    host.wait_link_open();
-    host.status("after update cut by compute reset", 1, 8'h00);
-    host.send_command(host.OP_UPDATE);
-    host.expect_status_reply(host.EV_NO_CAPTURE, "UPDATE after update cut by compute reset");
-    host.check_replies();
-    host.check_quiet("update cut by compute reset");
+    cut_inbound(0, 1, cut_words, 5);
+    cut_inbound(0, 1, 3, 2);
+    cut_outbound(0, 1);
+    cut_inbound(1, 0, cut_words, 5);
 
     // Fabric reset during an update, which continues
     host.load_case("pa_second");
@@ -389,6 +487,22 @@ module dpda_tb;
     host.check_replies();
     host.read_matrix();
     host.check_replies();
+
+    // Case 4 outbound: a second update on the same capture, its COEFFS cut by a fabric reset
+    coeffs_cut_by_fabric_reset();
+
+    // Compute reset in the pass with an idle lane, in an update started right after
+    host.start_update(accepted);
+    host.status("case 4: UPDATE taken after the cut COEFFS", 1, host.FLAG_CAPTURE_STORED | host.FLAG_UPDATE_RUNNING);
+    host.check_replies();
+    host.wait_until(accepted + (BASIS_CYCLES + IDLE_LANE_PASS * PASS_CYCLES + PASS_CYCLES / 2) * compute_period_ns);
+    host.reset_pulse(1, 0, RESET_MIN_NS);
+    host.wait_link_open();
+    host.status("after update cut by compute reset", 1, 8'h00);
+    host.send_command(host.OP_UPDATE);
+    host.expect_status_reply(host.EV_NO_CAPTURE, "UPDATE after update cut by compute reset");
+    host.check_replies();
+    host.check_quiet("update cut by compute reset");
     cut_outbound(1, 0);
 
     // Both resets together from a random point
@@ -473,6 +587,19 @@ module dpda_tb;
     host.expect_status_reply(host.EV_BAD_COMMAND, "opcode 0xC3 during update");
     host.check_replies();
 
+    // Case 3: CAPTURE in correlation pass 5 and late in the update, with both streams valid
+    if (!host.feedback.junk || !host.output_stream.junk)
+      host.fail("case 3: capture streams are not running during the update");
+    host.wait_until(accepted + (BASIS_CYCLES + 5 * PASS_CYCLES + PASS_CYCLES / 2) * compute_period_ns);
+    host.send_command(host.OP_CAPTURE);
+    host.expect_status_reply(host.EV_BUSY, "case 3: CAPTURE in correlation pass 5");
+    host.check_replies();
+    host.wait_until(accepted + (BASIS_CYCLES + PASS_COUNT * PASS_CYCLES + 400) * compute_period_ns);
+    host.send_command(host.OP_CAPTURE);
+    host.expect_status_reply(host.EV_BUSY, "case 3: CAPTURE late in the update");
+    host.status("case 3: update running after the refused CAPTUREs", 1, host.FLAG_CAPTURE_STORED | host.FLAG_UPDATE_RUNNING);
+    host.check_replies();
+
     // Hold the outbound link in the middle of COEFFS and send UPDATE
     host.link.out_credit = 0;
     host.link.out_hold = 1;
@@ -498,6 +625,9 @@ module dpda_tb;
     host.status("coefficients valid", 1, host.FLAG_CAPTURE_STORED | host.FLAG_COEFFS_VALID);
     host.check_replies();
     host.check_results("full_scale");
+    host.read_streams(24);
+    host.check_replies();
+    host.note("case 3: coefficients and stored streams unchanged by the refused CAPTUREs");
     host.keep_coefficients();
 
     // Late pivot, with the registers written while the previous case ran
@@ -517,6 +647,135 @@ module dpda_tb;
     host.update_pivot_error();
     host.status("after zero pivot error", 1, host.FLAG_CAPTURE_STORED);
     host.read_coefficients(host.previous_coef, "after zero pivot error");
+    host.check_replies();
+  endtask
+
+  // Read one stream word and return its sample
+  task automatic read_sample(logic [7:0] select, int address, output logic [31:0] sample, input string label);
+    dpda_tb_packet packet;
+    logic [47:0]   argument;
+
+    sample = 'x;
+    argument = {select, 24'h0, 16'(address)};
+    host.send_command(host.OP_READ, argument);
+    host.next_reply(packet, 4000);
+    if (packet == null) begin
+      host.fail($sformatf("%s: no reply to READ", label));
+      return;
+    end
+    if (packet.head[63:56] != host.OUT_READ_DATA || packet.head[47:0] !== argument) begin
+      host.fail($sformatf("%s: expected READ_DATA, got %h", label, packet.head));
+      return;
+    end
+    if (packet.data[0][63:32] !== 32'h0 || packet.data[1] !== 64'h0)
+      host.fail($sformatf("%s: stream word %h_%h has bits above 31 set", label, packet.data[1], packet.data[0]));
+    sample = packet.data[0][31:0];
+  endtask
+
+  // Case 1: one capture, with CAPTURE taken a set number of cycles after a feedback sample
+  task automatic pairing_step(int step, int fb_skip, int pd_skip, int difference, string label);
+    realtime     accepted;
+    real         phase;
+    real         target;
+    int          waited;
+    int          first_index;
+    int          last_index;
+    int          address;
+    logic [31:0] fb_word;
+    logic [31:0] pd_word;
+    logic [15:0] fb_first;
+    logic [15:0] pd_first;
+    logic [15:0] start;
+
+    // Wait for a fabric edge whose next edge falls the chosen part of a cycle after a feedback sample
+    target = (step % 3) + 0.35;
+    waited = 0;
+    do begin
+      host.fabric_cycles(1);
+      phase = ($realtime + 2.0 * FABRIC_HALF_NS - host.feedback.last_valid_edge) / host.compute_period_ns;
+      phase = phase - 3.0 * $floor(phase / 3.0);
+      waited++;
+    end while (!(phase >= target && phase < target + 0.3) && waited < 40);
+    if (waited >= 40)
+      host.fail($sformatf("%s: no fabric edge at phase %0.2f", label, target));
+
+    // Send CAPTURE for that edge and note the feedback samples around the arm point
+    host.send_command(host.OP_CAPTURE);
+    host.wait_sent(accepted);
+    if (accepted - $realtime > 0.01 || $realtime - accepted > 0.01)
+      host.note($sformatf("%s: CAPTURE taken at %0.3f ns, not at the planned edge", label, accepted));
+    first_index = host.feedback.next_index();
+    host.wait_until(accepted + 20.0);
+    last_index = host.feedback.next_index();
+    host.expect_capture_done(3 * (2048 + fb_skip + pd_skip) + 2000, label);
+
+    // Decode the stored indices at both ends of the memories
+    for (int n = 0; n < 3; n++) begin
+      address = n < 2 ? n : 2047;
+      read_sample(host.SEL_FEEDBACK, address, fb_word, label);
+      read_sample(host.SEL_OUTPUT, address, pd_word, label);
+      if (n == 0) begin
+        fb_first = fb_word[15:0];
+        pd_first = pd_word[15:0];
+      end
+      if (fb_word[31:16] !== FEEDBACK_TAG || fb_word[15:0] !== 16'(fb_first + address))
+        host.fail($sformatf("%s: feedback word %0d is %h, expected sample %0d", label, address, fb_word, 16'(fb_first + address)));
+      if (pd_word[31:16] !== OUTPUT_TAG || pd_word[15:0] !== 16'(pd_first + address))
+        host.fail($sformatf("%s: predistorter word %0d is %h, expected sample %0d", label, address, pd_word, 16'(pd_first + address)));
+      if (16'(pd_word[15:0] - fb_word[15:0]) !== 16'(difference))
+        host.fail($sformatf("case 1: %s: address %0d pairs feedback %0d with predistorter %0d, a difference of %0d, expected %0d",
+                            label, address, fb_word[15:0], pd_word[15:0], $signed(16'(pd_word[15:0] - fb_word[15:0])), difference));
+    end
+
+    // The first stored feedback sample follows the arm point by SKIP_FB
+    start = 16'(fb_first - 16'(fb_skip));
+    if (16'(start - 16'(first_index)) > 16'(last_index - first_index))
+      host.fail($sformatf("%s: counting started at feedback %0d, outside samples %0d to %0d of the arm window",
+                          label, start, first_index, last_index));
+    host.note($sformatf("%s: feedback %0d stored with predistorter %0d", label, fb_first, pd_first));
+  endtask
+
+  task automatic pairing_sweep(int lag, int fb_skip, int pd_skip, int steps);
+    int    difference;
+    string order;
+
+    order = "after";
+    if (lag < 0)
+      order = "before";
+    difference = pd_skip - fb_skip + (lag < 0 ? 1 : 0);
+    host.output_stream.pattern_origin = host.feedback.pattern_origin + lag;
+    host.write_registers(fb_skip, pd_skip, 32'h0);
+    host.compute_cycles(60);
+    for (int step = 0; step < steps; step++)
+      pairing_step(step, fb_skip, pd_skip, difference,
+                   $sformatf("predistorter %0d cycle %s feedback, skips %0d and %0d, phase %0d", lag < 0 ? -lag : lag,
+                             order, fb_skip, pd_skip, step % 3));
+  endtask
+
+  // Case 1: pairing of the stored streams at every phase of CAPTURE
+  task automatic test_pairing();
+    host.seed(seed_value);
+    host.power_on(host.random_below(2000) / 1000.0);
+    host.case_name = "pairing";
+    host.status("after power-on", 1, 8'h00);
+    host.check_replies();
+
+    // Start both numbered streams, valid one cycle in three
+    host.feedback.pattern_tag = FEEDBACK_TAG;
+    host.output_stream.pattern_tag = OUTPUT_TAG;
+    host.feedback.pattern_origin = host.feedback.cycle + 4;
+    host.output_stream.pattern_origin = host.feedback.pattern_origin + 1;
+    host.feedback.pattern_period = 3;
+    host.output_stream.pattern_period = 3;
+    if (host.feedback.cycle != host.output_stream.cycle)
+      host.fail("stream cycle counts differ");
+
+    pairing_sweep(1, 0, 0, 6);
+    pairing_sweep(1, 5, 5, 6);
+    pairing_sweep(-1, 0, 0, 6);
+    pairing_sweep(-1, 5, 5, 6);
+    pairing_sweep(-1, 1, 0, 6);
+    host.status("after the pairing captures", 1, host.FLAG_CAPTURE_STORED);
     host.check_replies();
   endtask
 
@@ -566,7 +825,7 @@ module dpda_tb;
       test_name = "workload";
     #0;
     $display("test %s, compute period %0.4f ns, seed %0d", test_name, compute_period_ns, seed_value);
-    if (!(test_name inside {"workload", "resets", "errors", "random", "rounding"})) begin
+    if (!(test_name inside {"workload", "resets", "errors", "random", "rounding", "pairing"})) begin
       host.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -609,6 +868,14 @@ module dpda_tb;
     #0.001;
     if (test_name == "rounding") begin
       test_rounding();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "pairing") begin
+      test_pairing();
       finish_run();
     end
   end

@@ -125,16 +125,22 @@ module dpda_tb_host #(
     .link_out_ready (link_out_ready)
   );
 
+  logic feedback_started;
+
   dpda_tb_stream feedback (
-    .clk   (compute_clk),
-    .valid (cap_fb_valid),
-    .data  (cap_fb_data)
+    .clk            (compute_clk),
+    .leader_started (1'b1),
+    .started        (feedback_started),
+    .valid          (cap_fb_valid),
+    .data           (cap_fb_data)
   );
 
   dpda_tb_stream output_stream (
-    .clk   (compute_clk),
-    .valid (cap_pd_valid),
-    .data  (cap_pd_data)
+    .clk            (compute_clk),
+    .leader_started (feedback_started),
+    .started        (),
+    .valid          (cap_pd_valid),
+    .data           (cap_pd_data)
   );
 
   always @(posedge fabric_clk)
@@ -471,6 +477,11 @@ module dpda_tb_host #(
     wait_until(accepted + CAPTURE_GUARD_NS);
     feedback.gap_pct = gap_pct;
     output_stream.gap_pct = gap_pct;
+
+    // Hold the predistorter stream until the first feedback sample, because
+    // counting starts there and an earlier predistorter sample is not stored
+    feedback.started = 0;
+    output_stream.follow = 1;
     for (int n = 0; n < skip_fb + 2048; n++)
       feedback.samples.push_back(fb_samples[n]);
     for (int n = 0; n < skip_pd + 2048; n++)

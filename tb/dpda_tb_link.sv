@@ -12,6 +12,7 @@ endclass
 module dpda_tb_link #(
   parameter real PERIOD_NS = 2.0,
   parameter real DRIVE_NS = 0.2,
+  parameter real PORT_DELAY_NS = 1.0,
   parameter real SETTLE_NS = 0.02
 ) (
   input  logic        fabric_clk,
@@ -26,6 +27,7 @@ module dpda_tb_link #(
 );
 
   localparam int REOPEN_LIMIT = 16;
+  localparam int CLOSE_LIMIT = 3;
 
   bit          armed;
   int          errors;
@@ -62,6 +64,15 @@ module dpda_tb_link #(
   realtime     shown_since;
   bit          pending_untaken;
   logic [63:0] pending_word;
+
+  // Ports as the far end sees them, one external delay ahead of the edge
+  logic        early_in_ready;
+  logic        early_out_valid;
+  logic [63:0] early_out_data;
+  bit          fabric_fell;
+  bit          compute_fell;
+  int          port_changes;
+  int          compute_low_edges;
 
   // Reopen measurement
   bit          closed;
@@ -169,13 +180,64 @@ module dpda_tb_link #(
     end
   endfunction
 
+  always @(negedge fabric_rst_n)
+    fabric_fell = 1;
+
+  always @(negedge compute_rst_n)
+    compute_fell = 1;
+
+  // Sample the ports one external delay ahead of the edge
+  function automatic void early_sample();
+    early_in_ready = link_in_ready;
+    early_out_valid = link_out_valid;
+    early_out_data = link_out_data;
+    fabric_fell = 0;
+    compute_fell = 0;
+  endfunction
+
+  // Fail a port that changed between the early sample and the edge
+  // Only a fabric reset may drop link_in_ready and link_out_valid there.
+  function automatic void check_port_hold();
+    bit dropped_by_reset;
+
+    if (!armed)
+      return;
+    if (early_in_ready !== link_in_ready) begin
+      dropped_by_reset = fabric_fell && link_in_ready === 1'b0;
+      if (!dropped_by_reset) begin
+        port_changes++;
+        fail($sformatf("case 2: link_in_ready changed from %b to %b between fabric_clk edges%s",
+                       early_in_ready, link_in_ready, compute_fell ? " after compute_rst_n fell" : ""));
+      end
+    end
+    if (early_out_valid !== link_out_valid) begin
+      dropped_by_reset = fabric_fell && link_out_valid === 1'b0;
+      if (!dropped_by_reset) begin
+        port_changes++;
+        fail($sformatf("case 2: link_out_valid changed from %b to %b between fabric_clk edges%s",
+                       early_out_valid, link_out_valid, compute_fell ? " after compute_rst_n fell" : ""));
+      end
+    end
+    if (early_out_data !== link_out_data) begin
+      port_changes++;
+      fail($sformatf("case 2: link_out_data changed from %h to %h between fabric_clk edges%s",
+                     early_out_data, link_out_data, compute_fell ? " after compute_rst_n fell" : ""));
+    end
+  endfunction
+
   // Sample the ports just ahead of each rising edge
+  // The block counts a transfer by the value at the edge, and the far end by
+  // the value it saw one external delay earlier, so a port that changes in
+  // between also shows as misframing.
   task automatic sample_step();
     bit taken;
 
+    compute_low_edges = compute_rst_n ? 0 : compute_low_edges + 1;
     if (armed) begin
-      if ((!fabric_rst_n || !compute_rst_n) && link_in_ready !== 1'b0)
-        fail("link_in_ready not low while a reset is low");
+      if (!fabric_rst_n && link_in_ready !== 1'b0)
+        fail("link_in_ready not low while fabric_rst_n is low");
+      if (compute_low_edges > CLOSE_LIMIT && link_in_ready !== 1'b0)
+        fail($sformatf("link_in_ready not low %0d fabric edges after compute_rst_n fell", compute_low_edges));
       if (!fabric_rst_n && link_out_valid !== 1'b0)
         fail("link_out_valid not low while fabric_rst_n is low");
       if (fabric_rst_n && $isunknown({link_in_ready, link_out_valid}))
@@ -203,8 +265,10 @@ module dpda_tb_link #(
     if (!compute_rst_n)
       compute_reset_seen = 1;
 
-    // Inbound transfer
-    if (link_in_valid && link_in_ready === 1'b1) begin
+    check_port_hold();
+
+    // Inbound transfer, as the sender saw the ready
+    if (fabric_rst_n && link_in_valid && early_in_ready === 1'b1) begin
       void'(tx_word.pop_front());
       void'(tx_head.pop_front());
       tx_accepted++;
@@ -212,23 +276,23 @@ module dpda_tb_link #(
       presenting = 0;
     end
 
-    // Outbound transfer
-    taken = armed && fabric_rst_n && link_out_valid === 1'b1 && link_out_ready;
-    if (armed && fabric_rst_n && link_out_valid === 1'b1) begin
-      if (!shown_valid || shown_word !== link_out_data) begin
+    // Outbound transfer, as the receiver saw the word
+    taken = armed && fabric_rst_n && early_out_valid === 1'b1 && link_out_ready;
+    if (armed && fabric_rst_n && early_out_valid === 1'b1) begin
+      if (!shown_valid || shown_word !== early_out_data) begin
         shown_since = $realtime + SETTLE_NS;
         if (rx_remaining == 0)
           compute_reset_seen = !compute_rst_n;
       end
       shown_valid = 1;
-      shown_word = link_out_data;
+      shown_word = early_out_data;
     end else begin
       shown_valid = 0;
     end
     if (taken) begin
       if (out_hold && out_credit > 0)
         out_credit--;
-      receive(link_out_data);
+      receive(early_out_data);
       shown_valid = 0;
     end
     pending_untaken = armed && fabric_rst_n && link_out_valid === 1'b1 && !link_out_ready;
@@ -302,6 +366,13 @@ module dpda_tb_link #(
     reopen_last = 0;
     reopen_max = 0;
     reopen_events = 0;
+    early_in_ready = 0;
+    early_out_valid = 0;
+    early_out_data = '0;
+    fabric_fell = 0;
+    compute_fell = 0;
+    port_changes = 0;
+    compute_low_edges = 0;
     link_in_valid = 0;
     link_in_data = '0;
     link_out_ready = 0;
@@ -309,7 +380,9 @@ module dpda_tb_link #(
       @(posedge fabric_clk);
       #(DRIVE_NS);
       drive_step();
-      #(PERIOD_NS - DRIVE_NS - SETTLE_NS);
+      #(PERIOD_NS - DRIVE_NS - PORT_DELAY_NS);
+      early_sample();
+      #(PORT_DELAY_NS - SETTLE_NS);
       sample_step();
     end
   end

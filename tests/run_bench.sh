@@ -3,20 +3,21 @@
 set -u
 
 cd "$(dirname "$0")/.."
-build=build/tb/bench
+rtl=${RTL_DIR:-rtl}
+build=${BUILD_DIR:-build/tb/bench}
 period_ns=0.7407
 jobs=${JOBS:-3}
 
-# Bench entries, as listed in design.json
-set -- "+test=workload" "+test=resets +seed=1" "+test=errors +seed=2" "+test=random +seed=3" "+test=rounding +seed=4"
+# Bench entries, as listed in design.json, unless given as arguments
+[ "$#" -gt 0 ] || set -- "+test=workload" "+test=resets +seed=1" "+test=errors +seed=2" "+test=random +seed=3" "+test=rounding +seed=4" "+test=pairing +seed=5"
 
 # Build with the project's memory and clock-gate models
 mkdir -p "$build"
-echo "building the bench in $build"
+echo "building the bench on $rtl in $build"
 start=$(date +%s)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -j "$jobs" --top-module dpda_tb -Mdir "$build/obj" -o dpda_tb \
-    tests/models/*.v rtl/*.sv \
+    tests/models/*.v "$rtl"/*.sv \
     tb/dpda_tb_link.sv tb/dpda_tb_stream.sv tb/dpda_tb_host.sv tb/dpda_tb.sv \
     > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"

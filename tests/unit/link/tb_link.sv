@@ -10,9 +10,7 @@ module tb_link;
   logic        fabric_rst_n = 1'b1;
 
   logic        compute_reset;
-  logic        compute_reset_fabric;
   logic        fabric_reset;
-  logic        fabric_reset_compute;
 
   logic        link_in_valid = 1'b0;
   logic [63:0] link_in_data = '0;
@@ -38,6 +36,7 @@ module tb_link;
   bit          accepted_header [$];
   logic [63:0] pushed [$];
   bit          pushed_header [$];
+  int          pushed_epoch [$];
   int          delivered_count = 0;
   int          received_count = 0;
   int          aborted_count = 0;
@@ -59,17 +58,11 @@ module tb_link;
   always #370.35 compute_clk = ~compute_clk;
   always #1000 fabric_clk = ~fabric_clk;
 
-  // Reset synchronizers as in the top
+  // Own-domain reset synchronizers as in the top
   dpda_reset_sync u_compute_reset_sync (
     .clk           (compute_clk),
     .async_reset_n (compute_rst_n),
     .reset         (compute_reset)
-  );
-
-  dpda_reset_sync u_fabric_reset_compute_sync (
-    .clk           (compute_clk),
-    .async_reset_n (fabric_rst_n),
-    .reset         (fabric_reset_compute)
   );
 
   dpda_reset_sync u_fabric_reset_sync (
@@ -78,32 +71,26 @@ module tb_link;
     .reset         (fabric_reset)
   );
 
-  dpda_reset_sync u_compute_reset_fabric_sync (
-    .clk           (fabric_clk),
-    .async_reset_n (compute_rst_n),
-    .reset         (compute_reset_fabric)
-  );
-
   dpda_link dut (
-    .fabric_clk           (fabric_clk),
-    .fabric_reset         (fabric_reset),
-    .compute_reset_fabric (compute_reset_fabric),
-    .link_in_valid        (link_in_valid),
-    .link_in_data         (link_in_data),
-    .link_in_ready        (link_in_ready),
-    .link_out_valid       (link_out_valid),
-    .link_out_data        (link_out_data),
-    .link_out_ready       (link_out_ready),
-    .compute_clk          (compute_clk),
-    .compute_reset        (compute_reset),
-    .fabric_reset_compute (fabric_reset_compute),
-    .link_open            (link_open),
-    .in_valid             (in_valid),
-    .in_data              (in_data),
-    .in_pop               (in_pop),
-    .out_ready            (out_ready),
-    .out_push             (out_push),
-    .out_data             (out_data)
+    .fabric_clk     (fabric_clk),
+    .fabric_reset   (fabric_reset),
+    .compute_rst_n  (compute_rst_n),
+    .link_in_valid  (link_in_valid),
+    .link_in_data   (link_in_data),
+    .link_in_ready  (link_in_ready),
+    .link_out_valid (link_out_valid),
+    .link_out_data  (link_out_data),
+    .link_out_ready (link_out_ready),
+    .compute_clk    (compute_clk),
+    .compute_reset  (compute_reset),
+    .fabric_rst_n   (fabric_rst_n),
+    .link_open      (link_open),
+    .in_valid       (in_valid),
+    .in_data        (in_data),
+    .in_pop         (in_pop),
+    .out_ready      (out_ready),
+    .out_push       (out_push),
+    .out_data       (out_data)
   );
 
   task automatic check(input string name, input bit condition);
@@ -119,7 +106,7 @@ module tb_link;
   task automatic error(input string message);
     errors++;
     if (errors <= 20) begin
-      $display("  error at %0t ps: %s", $time, message);
+      $display("  error at %0.3f ns: %s", $realtime / 1000.0, message);
     end
   endtask
 
@@ -197,12 +184,37 @@ module tb_link;
   // Compute receiver: contiguous words, and a header first after each closure
   int  in_match = 0;
   int  in_resync_from = 0;
-  int  out_resync_from = 0;
   bit  in_resync = 1'b1;
 
+  // Mark where new traffic starts once each side has closed after a reset
+  // Words accepted or pushed until then are lost with the cut packet.
+  bit  in_closing = 1'b0;
+  bit  out_closing = 1'b0;
+  int  out_epoch = 0;
+  int  required_epoch = 0;
+
   always @(negedge compute_rst_n or negedge fabric_rst_n) begin
-    in_resync_from = accepted.size();
-    out_resync_from = pushed.size();
+    in_closing = 1'b1;
+    out_closing = 1'b1;
+  end
+
+  // Nothing pushed before a fabric reset closes the link may reach the port after it
+  always @(negedge fabric_rst_n) begin
+    required_epoch = out_epoch + 1;
+  end
+
+  always @(posedge fabric_clk) begin
+    if (in_closing && !link_in_ready) begin
+      in_resync_from = accepted.size();
+      in_closing = 1'b0;
+    end
+  end
+
+  always @(posedge compute_clk) begin
+    if (out_closing && !link_open) begin
+      out_epoch++;
+      out_closing = 1'b0;
+    end
   end
 
   always @(posedge compute_clk) begin
@@ -271,26 +283,30 @@ module tb_link;
     if (out_push && out_ready) begin
       pushed.push_back(out_data);
       pushed_header.push_back(out_data[63:56] == 8'h81);
+      pushed_epoch.push_back(out_epoch);
     end
   end
 
   // Fabric receiver: packet framing, pads and ABORTED after a compute reset
+  // Pushed words carry the number of link closures before them. A packet can
+  // only be skipped across a closure, and a word that reaches the port more
+  // than three fabric cycles after a compute reset, or at all after a fabric
+  // reset, must have been pushed after that closure.
   int          out_match = 0;
-  bit          out_resync = 1'b1;
   int          out_remaining = 0;
   bit          padding = 1'b0;
   bit          expect_abort = 1'b0;
-  bit          cut_possible = 1'b0;
+  int          cut_edges = -1;
+  realtime     word_loaded = 0;
+  realtime     header_loaded = 0;
+  bit          port_busy = 1'b0;
+  int          word_epoch = 0;
+  int          found;
   logic [63:0] held_word;
   bit          held_valid = 1'b0;
-  bit          held_at_reset = 1'b0;
-  bit          was_held;
 
-  // Note the word held on the port when a compute reset comes
   always @(negedge compute_rst_n) begin
-    cut_possible = 1'b1;
-    out_resync = 1'b1;
-    held_at_reset = link_out_valid && fabric_rst_n;
+    cut_edges = 0;
   end
 
   // A fabric reset abandons pads and ABORTED of a cut packet
@@ -301,13 +317,21 @@ module tb_link;
     out_remaining = 0;
     padding = 1'b0;
     expect_abort = 1'b0;
-    out_resync = 1'b1;
-    held_at_reset = 1'b0;
     held_valid = 1'b0;
+    port_busy = 1'b0;
   end
 
   always @(posedge fabric_clk) begin
     link_out_ready <= ($urandom_range(0, 3) != 0);
+
+    // Close the port to old words three fabric cycles after a compute reset
+    if (cut_edges >= 0) begin
+      cut_edges++;
+      if (cut_edges > 4) begin
+        required_epoch = out_epoch;
+        cut_edges = -1;
+      end
+    end
 
     // Check that a presented word holds until taken
     if (held_valid && fabric_rst_n && (!link_out_valid || link_out_data !== held_word)) begin
@@ -320,17 +344,21 @@ module tb_link;
       error("link_out_valid high during fabric reset");
     end
 
+    // Note the oldest closure a word may come from when it reaches the port
+    if (link_out_valid && !port_busy) begin
+      word_epoch = required_epoch;
+      word_loaded = $realtime;
+    end
+    port_busy = link_out_valid && !link_out_ready;
+
     if (link_out_valid && link_out_ready) begin
       received_count++;
-      was_held = held_at_reset;
-      held_at_reset = 1'b0;
       if (expect_abort) begin
         if (link_out_data !== ABORTED_WORD) begin
           error($sformatf("expected ABORTED, got %h", link_out_data));
         end
         aborted_count++;
         expect_abort = 1'b0;
-        out_resync = 1'b1;
       end else if (padding) begin
         if (link_out_data !== 64'd0) begin
           error($sformatf("expected a zero pad word, got %h", link_out_data));
@@ -341,7 +369,8 @@ module tb_link;
           expect_abort = 1'b1;
         end
       end else if (out_remaining != 0 && link_out_data === 64'd0) begin
-        if (!cut_possible) begin
+        // Pads follow only a packet that had reached the port by the closure
+        if (last_compute_fall < header_loaded - 4 * 2000) begin
           error("zero pad word without a compute reset");
         end
         cuts_expected++;
@@ -349,29 +378,35 @@ module tb_link;
         padding = (out_remaining != 0);
         expect_abort = (out_remaining == 0);
       end else begin
-        if (out_remaining == 0 && out_resync && !was_held) begin
-          while (out_resync_from < pushed.size() && !pushed_header[out_resync_from]) begin
-            out_resync_from++;
+        // Find the word among those pushed and not yet received
+        found = -1;
+        for (int j = out_match; j < pushed.size(); j++) begin
+          if (pushed[j] === link_out_data) begin
+            found = j;
+            break;
           end
-          if (out_resync_from >= pushed.size() || pushed[out_resync_from] !== link_out_data) begin
-            if (out_match < pushed.size() && pushed[out_match] === link_out_data && pushed_header[out_match]) begin
-              error($sformatf("outbound header %h queued before a reset was delivered", link_out_data));
-            end else begin
-              error($sformatf("outbound word %h after reopen is not the first new header", link_out_data));
+        end
+        if (found < 0) begin
+          error($sformatf("outbound word %h was never pushed, or came twice", link_out_data));
+        end else begin
+          if (found > out_match) begin
+            if (out_remaining != 0 || !pushed_header[found]) begin
+              error($sformatf("outbound word %h skips %0d words inside a packet", link_out_data, found - out_match));
+            end else if (pushed_epoch[found] == pushed_epoch[found - 1] || pushed_epoch[found] <= pushed_epoch[out_match]) begin
+              error($sformatf("outbound header %h skips %0d words without a link closure", link_out_data, found - out_match));
             end
           end
-          out_match = out_resync_from;
-          out_resync = 1'b0;
-          cut_possible = 1'b0;
-        end else if (out_match >= pushed.size() || pushed[out_match] !== link_out_data) begin
-          error($sformatf("outbound word %h out of order", link_out_data));
+          if (pushed_epoch[found] < word_epoch) begin
+            error($sformatf("outbound word %h from before a reset reached the port after the link closed", link_out_data));
+          end
+          out_match = found + 1;
         end
         if (out_remaining == 0) begin
           out_remaining = int'(link_out_data[55:48]);
+          header_loaded = word_loaded;
         end else begin
           out_remaining--;
         end
-        out_match++;
       end
     end
   end
@@ -389,11 +424,52 @@ module tb_link;
     end
   end
 
-  // Check that the port stays closed while a reset is low
-  always @(posedge fabric_clk or posedge compute_clk) begin
-    if ((!compute_rst_n || !fabric_rst_n) && link_in_ready) begin
-      error("link_in_ready high during a reset");
+  // Check that the port closes at once on a fabric reset, within three fabric cycles on a compute reset
+  int compute_low_edges = 0;
+
+  always @(posedge fabric_clk) begin
+    compute_low_edges = compute_rst_n ? 0 : compute_low_edges + 1;
+    if (!fabric_rst_n && link_in_ready) begin
+      error("link_in_ready high during a fabric reset");
     end
+    if (compute_low_edges > 3 && link_in_ready) begin
+      error($sformatf("link_in_ready high %0d fabric edges into a compute reset", compute_low_edges));
+    end
+  end
+
+  // Check that each side's outputs change only at its own clock edges or its own reset
+  realtime last_compute_edge = 0;
+  realtime last_fabric_edge = 0;
+  realtime last_compute_fall = -1;
+  realtime last_fabric_fall = -1;
+  bit      watch_outputs = 1'b0;
+  int      compute_side_changes = 0;
+  int      fabric_side_changes = 0;
+
+  always @(posedge compute_clk) last_compute_edge = $realtime;
+  always @(posedge fabric_clk) last_fabric_edge = $realtime;
+  always @(negedge compute_rst_n) last_compute_fall = $realtime;
+  always @(negedge fabric_rst_n) last_fabric_fall = $realtime;
+
+  always @(link_open or in_valid or out_ready) begin
+    if (watch_outputs && $realtime != last_compute_edge && $realtime != last_compute_fall) begin
+      compute_side_changes++;
+      error($sformatf("compute-side output changed between compute_clk edges (link_open %b, in_valid %b, out_ready %b)",
+                      link_open, in_valid, out_ready));
+    end
+  end
+
+  // A fabric reset may drop link_in_ready and link_out_valid at once, but not change the word
+  logic [63:0] seen_out_data = '0;
+
+  always @(link_in_ready or link_out_valid or link_out_data) begin
+    if (watch_outputs && $realtime != last_fabric_edge
+        && ($realtime != last_fabric_fall || link_in_ready || link_out_valid || link_out_data !== seen_out_data)) begin
+      fabric_side_changes++;
+      error($sformatf("fabric-side output changed between fabric_clk edges (link_in_ready %b, link_out_valid %b)",
+                      link_in_ready, link_out_valid));
+    end
+    seen_out_data = link_out_data;
   end
 
   task automatic release_and_measure(input bit release_compute, input bit release_fabric);
@@ -430,6 +506,7 @@ module tb_link;
 
   initial begin : main
     int offset;
+    int kind;
     int errors_before;
     $display("link test: compute 740.7 ps, fabric 2 ns");
 
@@ -440,6 +517,7 @@ module tb_link;
     #(MINIMUM_RESET_PS);
     release_and_measure(1'b1, 1'b1);
     wait_open();
+    watch_outputs = 1'b1;
     repeat (300) @(posedge fabric_clk);
     check("traffic both ways without reset", errors == 0 && delivered_count > 100 && received_count > 100);
 
@@ -485,6 +563,19 @@ module tb_link;
       repeat (40) @(posedge fabric_clk);
     end
     check("both resets, together and overlapping", errors == errors_before);
+
+    // Resets of random kind, start and length from the stated minimum
+    errors_before = errors;
+    for (int n = 0; n < 40; n++) begin
+      kind = $urandom_range(0, 2);
+      #($urandom_range(0, 6000));
+      pulse_reset(kind != 1, kind != 0, MINIMUM_RESET_PS + $urandom_range(0, 6000));
+      wait_open();
+      repeat ($urandom_range(2, 60)) @(posedge fabric_clk);
+    end
+    check("resets at random offsets, 40 of either or both pins", errors == errors_before);
+    check("compute-side outputs change only at compute_clk edges or compute_rst_n", compute_side_changes == 0);
+    check("fabric-side outputs change only at fabric_clk edges or fabric_rst_n", fabric_side_changes == 0);
 
     // Short resets, below the stated minimum
     errors_before = errors;
