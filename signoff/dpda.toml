@@ -58,10 +58,26 @@ reason = "asynchronous reset pins, each synchronized in both domains"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link.u_in_fifo.write_gray", "u_link.u_in_fifo.read_gray", "u_link.u_out_fifo.write_gray", "u_link.u_out_fifo.read_gray", "u_link.compute_ready", "u_link.fabric_ready"]
-gated_by = ["u_link.compute_open", "u_link.fabric_ready", "u_*reset*sync.second_stage*"]
-reason = "Gray pointers and ready flags through two-flop synchronizers, cleared while the link is closed"
+gated_by = ["u_link.u_compute_ready_sync.q*", "u_link.u_fabric_ready_sync.q*", "u_*reset*sync.second_stage*"]
+reason = "Gray pointers and ready flags through two-flop synchronizers; each side clears its pointer synchronizers while it sees the other side's ready flag low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_link.u_in_fifo.words", "u_link.u_out_fifo.words"]
 reason = "FIFO words, read only behind the synchronized write pointer"
+
+[[fault]]
+patch = "tests/faults/capture_command_phase.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ready_between_edges.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/capture_during_update.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sender_keeps_place.patch"
+fails = "bench"
