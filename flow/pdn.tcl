@@ -20,9 +20,11 @@ add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 
 # Reach the macro power pins
 # Every macro here keeps its pins on M4 running east-west, so the M9 straps cross them.
+# Each crossing takes one column of cuts, because two columns put the V6 cuts 34 nm
+# apart, under the 45 nm that the rules ask.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -max_columns 1
 
 pdngen
 puts "pdn: rails, M9 straps and via stacks built"
