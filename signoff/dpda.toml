@@ -1,4 +1,4 @@
-include = "signoff/dpda.limits.toml"
+include = ["signoff/dpda.limits.toml", "signoff/dpda.sources.toml"]
 design = "design.json"
 
 # The layout that the layout checks read; CI reads the routed one
