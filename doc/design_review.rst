@@ -117,3 +117,59 @@ column names the test or run that covers it and whether that has passed.
      - The core is sized as (cells + macros + taps) / 0.62, stages are
        planned for 550 ps, and the west pins stand level with the spine.
      - The utilization script and placed timing at SS (WNS +8.9 ps).
+
+A second reading of the plan against the requirements gave four more cases,
+numbered as they were raised. Two of them were faults in the design as built,
+and two were already ruled on by the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - State
+     - Fix or rule
+     - Covered by
+   * - 1
+     - With each stream valid one cycle in three and the predistorter sample
+       one cycle after its feedback sample, a capture armed in one cycle
+       pairs feedback k with predistorter k, and one armed a cycle later
+       pairs it with k + 1, with the same skip counts.
+     - fixed
+     - Both streams start counting in the first cycle with a feedback valid
+       after the capture is armed, and a predistorter valid in that cycle
+       counts (interface, section Capture).
+     - Bench run ``pairing``: both stream orders at every command phase,
+       skips 0 and 5. It fails on the design before the fix.
+   * - 2
+     - A compute reset that falls just before a fabric edge dropped
+       ``link_in_ready`` between edges, so the sender could count a word that
+       the framing did not, and the fabric reset entered running compute
+       logic the same way.
+     - fixed
+     - Each domain sees the other pin through a two-flop synchronizer, the
+       port closes at a fabric edge, and each side clears its FIFO ends only
+       once the other side is closed (plan, section Clocks, resets and modes).
+     - The link model's check that the link ports change only just after a
+       fabric edge, in every bench run, the resets run's sweep of the compute
+       reset across a fabric cycle during a four-word packet, and the link
+       unit bench. The port check fails on the design before the fix.
+   * - 3
+     - A CAPTURE sent during an update's correlation passes would overwrite
+       the stream memories that the lanes read.
+     - already handled
+     - CAPTURE during a capture or an update is refused with BUSY, and
+       UPDATE during a capture likewise (interface, section Commands).
+     - Bench run ``errors``: CAPTURE at correlation pass 5 and late in the
+       update with both streams valid, then the coefficients and the stored
+       streams checked.
+   * - 4
+     - A fabric reset after 12 words of a COEFFS packet left the compute
+       side to send word 13 as the first word after the link reopened.
+     - already handled
+     - The compute side abandons the packet when the link closes, drops
+       COEFFS with its UPDATE_DONE and clears coefficients unsent, and the
+       command decoder returns to a header (interface, section Resets).
+     - Bench run ``resets``: a fabric reset in the middle of COEFFS and in
+       the middle of a four-word command, each followed by a header check.
