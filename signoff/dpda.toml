@@ -81,3 +81,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/sender_keeps_place.patch"
 fails = "bench"
+
+# Hand-off views, built by make views from the final layout
+[[rebuilt]]
+committed = "views/dpda.lef"
+built = "build/dpda/views/dpda.lef"
+
+[[rebuilt]]
+committed = "views/dpda_*.lib"
+built = "build/dpda/views/dpda_*.lib"
