@@ -29,7 +29,7 @@ export SYNTH_NETLIST = $(CURDIR)/$(RESULTS)/1_synth.v
 export SDC_FILE      = $(CURDIR)/$(FUNC_SDC)
 export SHIFT_SDC_FILE = $(CURDIR)/$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check pictures signoff ci slvt xcheck clean FORCE
+.PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check pictures signoff ci slvt xcheck unit-link clean FORCE
 .DEFAULT_GOAL := all
 all: finish
 
@@ -130,15 +130,21 @@ signoff: finish views xcheck
 # Four-state check that no control output is unknown after reset
 xcheck: xcheck-sim
 
+# Link and control unit benches
+unit-link:
+	BUILD_DIR=$(CURDIR)/build/link JOBS=$(NUM_CORES) tests/unit/link/run.sh
+
 # What CI runs
-# The function checks, the flow at full size through detailed routing and the
-# GDS, the
-# early check on the placed design, the floorplan and scan check, the layout
-# checks of sign-off on the final design, and equivalence of the routed netlist.
+# The function checks, the unit and four-state benches, the flow at full size
+# through detailed routing and the GDS, the early check on the placed design,
+# the floorplan and scan check, the scan flush, the layout checks of sign-off
+# on the final design, and equivalence of the routed netlist.
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-function
+	$(MAKE) unit-link xcheck
 	$(MAKE) finish NUM_CORES=8
 	$(MAKE) early floorplan-check
+	$(MAKE) scan-shift
 	signoff run $(SIGNOFF) --only placement,macros,grid,routing,slack,constrained -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-layout
 	$(MAKE) equivalence-route
 
