@@ -70,7 +70,7 @@ column names the test or run that covers it and whether that has passed.
      - The correlation memory, both head and tail memories and the fill unit
        stand in the strip east of the stream row, so the band below starts
        near 50%.
-     - The first placement run (runs/02-first-placement.rst): the band below
+     - The run record First placement at three lanes: the band below
        the row starts at 53%.
    * - R6
      - An 8-lag pass followed by a 7-lag pass gates lane 0 while the previous

@@ -11,7 +11,7 @@ one flat ASAP7 macro with twelve SRAMs, closed at 1.35 GHz. The chip carries
 four copies, one beside each transmit chain.
 
 This document is the specification. The ports, packets and registers are in
-doc/interface.rst. The C model in tests/model/ follows this document bit for
+the interface document. The C model in tests/model/ follows this document bit for
 bit, and the testbench checks the RTL against the model's results.
 
 Algorithm
@@ -310,7 +310,7 @@ Memories
      - basis generator
      - fill unit, read path
 
-The memory maps are in doc/interface.rst. Every macro is single-port with a
+The memory maps are in the interface document, section Memory read path. Every macro is single-port with a
 one-cycle read. Its read data are valid only in the cycle after an enabled
 access. The project's behavioural models (tests/models/) replace the word on
 a write, return the old word on a read during a write and give X in a cycle

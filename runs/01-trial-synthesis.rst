@@ -46,4 +46,4 @@ signoff/pending as a limit that does not match the lane count built.
 Synthesis's own estimate put the worst path in the basis scaling chain at
 eight lanes and in a lane's multiplier input at three (-128 ps with
 fan-out wire loads, before any repair). Both were met after placement and
-repair (runs/02-first-placement.rst).
+repair (run record First placement at three lanes).

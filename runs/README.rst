@@ -85,3 +85,14 @@ before the clock tree. A record of each run stands beside this table.
      - 0
      - about 92,000
      - 36,300 with macros
+   * - 06-second-review-signoff
+     - 60b23ed
+     - 3
+     - GDS, whole sign-off run
+     - +22.8 (routed, extracted, SS); sign-off +29.7
+     - 0
+     - +1.6 (FF); sign-off +6.0
+     - 5 edges over adjusted capacity, all with free tracks
+     - 0 (sign-off DRC passes)
+     - 91,802
+     - 36,217 with macros
