@@ -445,3 +445,9 @@ The RTL was frozen at commit 22e26ae, the last change that a run called
 for. The measured area at freeze is 12,011 um2 of cells in 81,474 cells at
 synthesis and 13,635 um2 in 85,993 cells placed, which fixes the outline
 above. From then on an RTL change names its reason in its commit.
+
+One change has been made since, in commit 5559936, for the second review's
+cases 1 and 2, which failed in the bench runs ``pairing`` and ``resets``. It
+moves the capture's start and the link's reset handling, and the cell count
+stays within the outline (81,545 cells at synthesis, 66.2% of the core
+routed).
