@@ -503,7 +503,9 @@ reopens at most 16 ``fabric_clk`` cycles after the later reset rises.
    * - inbound packet
      - words already accepted, and those accepted until the link closes, are
        lost, and the rest of the packet is dropped when it arrives
-     - lost, and the block expects a header once the link reopens
+     - lost, and the block expects a header once the link reopens. Words
+       of a cut WRITE that had already crossed have been written, so send
+       the whole WRITE again
    * - outbound packet
      - the word on the port, and those that reach it until the link closes,
        are sent unchanged, the rest of the packet as zero words, then ABORTED
