@@ -100,10 +100,13 @@ The grid was fed for the first time where a chip could feed it, at an
 assumed bump array of 50 um a rail (scripts/power_sources.py), and it fails
 by far. In the north band the M8 straps stop at the macros, so an M9 strap
 with no bump over it is fed only through the M1 and M2 rails. Fed over every
-M9 strap instead, as a block pin, the drop was 2.50% on an earlier layout.
-A grid that can be fed at bumps needs a continuous horizontal layer over the
-macros, whose M4 pins are now joined by stacks straight to M9. That is not
-built.
+M9 strap instead, as block pins, VDD still drops 3.18% (22.3 mV) at a clock
+buffer in a channel of the north band, and VSS passes. That figure comes from
+the power and IR checks run alone on the same layout with the feed points
+left out of the configuration; the layout of 63a7b8c had given 2.50% in the
+same way. A grid that can be fed at bumps needs a continuous horizontal layer
+over the macros, whose M4 pins are now joined by stacks straight to M9, and
+more cuts in the stacks down to the rails. That is not built.
 
 Not run or not checked: DRC on the windows outside the sample, and gate-level
 simulation with cell delays (gatesim is zero-delay).
