@@ -90,6 +90,17 @@ Whole sign-off run
            fail bench_update_cycles: 1.1921e+05 (at most 64000)
    SIGNOFF OPEN dpda (not signed off): 27 passed; open: ir, goals, record; not applicable: frozen, antenna, rebuilt, levels
 
+The run was then repeated with ``--record`` at eight jobs (68 minutes),
+which wrote runs/signoff.csv from the same figures. Its only failure was the
+pending row for the record itself, which is now removed:
+
+.. code-block:: none
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row dpda:record: remove the row
+           note: 16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL dpda (not signed off): 28 passed; failed: record; open: ir, goals; not applicable: frozen, antenna, levels
+
 Sign-off's figures: setup +29.7 ps at SS and hold +6.0 ps at FF in
 ``func`` (shift: +363.0 ps, +6.0 ps), 131.7 mW on the workload, 91,802
 placed cells at 66.2% of the core, coverage 98.5% of lines and 97.4% of
