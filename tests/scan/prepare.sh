@@ -4,15 +4,8 @@ set -eu
 
 cd "$(dirname "$0")/../.."
 build=${SCAN_BUILD:-build/scan}
-netlist=${SCAN_NETLIST:-}
-if [ -z "$netlist" ]; then
-  for candidate in build/dpda_fix/6_final.v build/dpda/6_final.v; do
-    if [ -f "$candidate" ]; then
-      netlist=$candidate
-      break
-    fi
-  done
-fi
+# The routed netlist of the flow's results folder, unless SCAN_NETLIST names one
+netlist=${SCAN_NETLIST:-${RESULTS_DIR:-build/dpda}/6_final.v}
 chains=${SCAN_CHAINS:-$(dirname "${netlist:-.}")/scan_chains.txt}
 mkdir -p "$build"
 
@@ -25,9 +18,12 @@ for file in "$netlist" "$chains"; do
 done
 echo "prepare: netlist $netlist, chains $chains"
 
-# Generate the cell models
-if [ ! -s "$build/cells.v" ]; then
+# Generate the cell models, again whenever their generator or model changes
+stamp=$(cat tests/scan/cell_models.sh tests/models/ICGx1_ASAP7_75t_L.v | sha256sum | cut -d' ' -f1)
+if [ ! -s "$build/cells.v" ] || [ "$(cat "$build/cells.stamp" 2>/dev/null)" != "$stamp" ]; then
+  rm -f "$build/cells.stamp"
   tests/scan/cell_models.sh "$build/cells.v"
+  echo "$stamp" > "$build/cells.stamp"
 fi
 
 # Trace the chains and write the simulation netlist

@@ -120,13 +120,17 @@ def main():
 
     # Swap two scan inputs on request
     if args.swap_si:
-        first, second = args.swap_si
+        first, second = (clean(name) for name in args.swap_si)
         raw_pin = re.compile(r"\.SI\(\s*([^()]*?)\s*\)")
         places = {}
         for index, statement in enumerate(statements):
             match = instance_pattern.match(statement.lstrip("\n"))
             if match and clean(match.group(2)) in (first, second):
                 places[clean(match.group(2))] = (index, raw_pin.search(statement).group(1))
+        for name in (first, second):
+            if name not in places:
+                print(f"prepare_netlist: FAIL no scan flop named {name}")
+                return 1
         print(f"prepare_netlist: swapping SI of {first} ({places[first][1]}) and {second} ({places[second][1]})")
         swapped = 0
         for name, other in ((first, second), (second, first)):
