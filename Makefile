@@ -29,7 +29,7 @@ export SYNTH_NETLIST = $(CURDIR)/$(RESULTS)/1_synth.v
 export SDC_FILE      = $(CURDIR)/$(FUNC_SDC)
 export SHIFT_SDC_FILE = $(CURDIR)/$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check pictures signoff ci slvt xcheck unit-link clean FORCE
+.PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check grid-estimate power-sources pictures signoff ci slvt xcheck unit-link clean FORCE
 .DEFAULT_GOAL := all
 all: finish
 
@@ -102,6 +102,15 @@ equivalence: $(RESULTS)/1_synth.v
 
 equivalence-route: $(RESULTS)/5_route.odb
 	$(EQUIVALENCE_ENV) $(call run_equivalence,$(RESULTS)/5_route.v,$(RESULTS)/equivalence_route)
+
+# Drop estimate of the power grid on the placed design
+grid-estimate: $(RESULTS)/3_place.odb
+	$(call run_layout,3_grid_estimate,flow/grid_estimate.tcl)
+	grep -E "^Net|Percentage drop" $(LOGS)/3_grid_estimate.log
+
+# Feed points of the assumed bump array on the routed grid, for sign-off
+power-sources: $(RESULTS)/6_final.odb
+	python3 scripts/power_sources.py $(RESULTS)/6_final.def --pitch 50 --pad 16 > signoff/dpda.sources.toml
 
 # SLVT share of the latest netlist or layout
 slvt: $(RESULTS)/1_synth.v

@@ -74,14 +74,35 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 40
 
 # Power grid
+# M9 straps stand 2.7 um apart, VSS and VDD in turn, as close as the wide-metal spacing of
+# 1.0 um allows, so that every macro pin row meets a strap of its net every 5.4 um.
 set rail_width 0.018
 set strap_width 1.600
-set strap_pitch 10.800
-# Rails lie every 0.27 um from the core edge, VSS on even ones and VDD on odd ones.
+set strap_pitch 5.400
+set macro_cut_pitch 0.100
+# Rails lie every 0.27 um from the core edge, VSS on even ones and VDD on odd ones. An M8
+# bundle holds nine straps, one on every second rail, and each net has one every 10.8 um.
+set row_height 0.270
+set bundle_pitch 10.800
 set m8_strap_width 0.320
 set m8_vdd_center 2.970
 set m8_vss_center 8.100
+set m8_straps_per_bundle 9
+set m8_row_strap_width 0.280
+set row_strap_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set m8_clearance 0.050
+set m8_cut_clearance 0.060
+set m8_cut_pitch 0.114
+set m8_min_array_width 0.300
 set power_pin_layer M9
+
+# Drop estimate
+# The bump array is the one that sign-off's power.sources assume. The toggle rate gives
+# about the power of the sign-off workload.
+set bump_pitch 50
+set bump_pad 16
+set estimate_activity 0.1
+set macro_extra_mw {fakeram7_2048x39 5.0 fakeram_256x128 2.0 fakeram_256x64 2.0 fakeram7_128x64 2.0}
 
 # Scan
 set compute_chain_count 15
