@@ -421,8 +421,42 @@ pitch so that its M4 pins lie on the routing tracks. Channel mouths have soft
 blockages. The capture pins, ``compute_clk`` and ``compute_rst_n`` stand on
 the west edge level with the spine, and the link, scan, ``fabric_clk`` and
 ``fabric_rst_n`` pins on the south edge, west of center. Signals use M1 to
-M7. The grid has M1 and M2 rails, M8 and M9 straps 10.8 um apart, and via
-stacks down to the rails and to the macros' M4 power pins.
+M7, and power uses M8 and M9 above the M1 and M2 rails.
+
+Power grid
+----------
+
+The block draws about 130 mW at 0.7 V, 190 mA, and more than half of it in
+the twelve memories, whose supply pins are rows on M4 only 0.096 um high.
+The chip's bump map is not given. The grid is checked against a flip-chip
+array with each rail's bumps 50 um apart and 16 um pads, the second rail
+offset by half a pitch, so that some memories have no bump of one rail over
+them and take their current sideways on M8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shapes
+     - Reason
+   * - M9
+     - vertical straps 1.6 um wide, VSS and VDD in turn every 2.7 um
+     - the 1.0 um spacing of wide M9 allows no closer pitch, and every
+       memory pin row meets a strap of its net every 5.4 um
+   * - M8
+     - bundles of nine 0.32 um straps, one on every second rail, each net
+       every 10.8 um, across the rows and the stream memories
+     - the other net's rail stacks pass between two straps, so every rail
+       keeps its stacks to M9
+   * - M8 over the smaller memories
+     - a 0.28 um strap on every pin row of its net
+     - joins all of a row's stacks to M9, which the bundles would cut
+   * - Vias
+     - single-cut stacks from each rail to M9, a row of cuts at 0.1 um pitch
+       from each memory pin row to M9, an array at every M8 and M9 crossing
+       of one net
+     - the rail stacks take few M3 to M7 tracks, and the memories' current
+       passes through many cuts
 
 Clock tree
 ----------
