@@ -5,7 +5,7 @@ SHELL        := bash
 
 DESIGN_TOP   := dpda
 LANES        ?= 3
-NUM_CORES    ?= 4
+NUM_CORES    ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 RESULTS      := build/$(DESIGN_TOP)
@@ -42,7 +42,7 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-LAYOUT_COMMON := $(filter-out $(foreach stage,floorplan place cts route finish views,flow/$(stage).tcl),$(wildcard flow/*.tcl)) $(FUNC_SDC) $(SHIFT_SDC)
+LAYOUT_COMMON := $(filter-out $(foreach stage,floorplan place cts route finish views grid_estimate,flow/$(stage).tcl),$(wildcard flow/*.tcl)) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/synth.md5: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk FORCE
 	$(refresh_stamp)

@@ -445,12 +445,14 @@ them and take their current sideways on M8.
        memory pin row meets a strap of its net every 5.4 um
    * - M8
      - bundles of nine 0.32 um straps, one on every second rail, each net
-       every 10.8 um, across the rows and the stream memories
+       every 10.8 um, across the rows, the stream memories and the
+       correlation memory
      - the other net's rail stacks pass between two straps, so every rail
-       keeps its stacks to M9
-   * - M8 over the smaller memories
+       keeps its stacks to M9, and current crosses the memories sideways
+   * - M8 over the head and tail and matrix memories
      - a 0.28 um strap on every pin row of its net
-     - joins all of a row's stacks to M9, which the bundles would cut
+     - joins all of a row's stacks to M9, where bundles would cut most of
+       them
    * - Vias
      - single-cut stacks from each rail to M9, a row of cuts at 0.1 um pitch
        from each memory pin row to M9, an array at every M8 and M9 crossing

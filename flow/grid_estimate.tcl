@@ -13,11 +13,16 @@ estimate_parasitics -placement
 
 # Feed the grid at the assumed bumps
 # The feed points come from the same script as sign-off's power.sources, on this grid.
+set bump_shift [setting_from_env BUMP_SHIFT {0 0}]
 set estimate_dir $results_dir/grid_estimate
+if {$bump_shift ne "0 0"} {
+  append estimate_dir _[join $bump_shift _]
+}
 file mkdir $estimate_dir
 write_def $estimate_dir/3_place.def
 exec python3 [file join $project_dir scripts power_sources.py] $estimate_dir/3_place.def \
-  --pitch $bump_pitch --pad $bump_pad --vsrc-dir $estimate_dir > $estimate_dir/sources.toml \
+  --pitch $bump_pitch --pad $bump_pad --shift {*}$bump_shift --vsrc-dir $estimate_dir \
+  > $estimate_dir/sources.toml \
   2> $estimate_dir/sources.log
 
 # Price the cells at a flat toggle rate

@@ -31,9 +31,9 @@ puts "pdn: rails, M9 straps and via stacks built"
 # pdngen takes the rails under an M8 strap for an unpowered channel, so the straps are drawn
 # here. Over the rows they run in bundles of narrow straps, each centered on a rail of its own
 # net, so that the other net's rail stacks pass between two straps. The bundles cross the
-# stream memories unbroken, because the north band's channels take their current through
-# them. Over each smaller memory, every M4 pin row gets a strap of its own net instead, which
-# joins all of the row's stacks.
+# stream and correlation memories unbroken, because the channels and memories beside them
+# take their current through them. Over each head and tail or matrix memory, every M4 pin row
+# gets a strap of its own net instead, which joins all of the row's stacks.
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set core [$block getCoreArea]
@@ -69,7 +69,7 @@ proc strap_near {net_name x_low y_low x_high y_high clearance} {
   return [lsort -unique $found]
 }
 
-# Find the smaller memories and their pin rows
+# Find the memories with pin row straps
 set macro_boxes {}
 set pin_rows {}
 set halo [ord::microns_to_dbu $macro_halo]
@@ -101,7 +101,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Draw the bundles, broken at the smaller memories
+# Draw the bundles, broken at those memories
 set pitch [ord::microns_to_dbu $bundle_pitch]
 set step [ord::microns_to_dbu [expr {2 * $row_height}]]
 set half_width [expr {[ord::microns_to_dbu $m8_strap_width] / 2}]

@@ -89,7 +89,7 @@ set m8_vdd_center 2.970
 set m8_vss_center 8.100
 set m8_straps_per_bundle 9
 set m8_row_strap_width 0.280
-set row_strap_masters {fakeram_256x128 fakeram_256x64 fakeram7_128x64}
+set row_strap_masters {fakeram_256x64 fakeram7_128x64}
 set m8_clearance 0.050
 set m8_cut_clearance 0.060
 set m8_cut_pitch 0.114
