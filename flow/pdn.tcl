@@ -19,10 +19,12 @@ add_pdn_connect -grid core -layers {M2 M9} -max_rows 1 -max_columns 1
 
 # Reach the macro power pins
 # Every macro keeps its pins on M4 running east-west, so the M9 straps cross them. The cut
-# pitch keeps the V6 cuts of a crossing 45 nm apart, as the rules ask.
+# pitch keeps the V6 cuts of a crossing 45 nm apart, and six columns keep each M7 pad under
+# the 640 nm that the rules allow across M7.
 define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
   -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $macro_cut_pitch
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch $macro_cut_pitch \
+  -max_columns $macro_max_columns
 
 pdngen
 puts "pdn: rails, M9 straps and via stacks built"

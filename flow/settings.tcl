@@ -80,6 +80,7 @@ set rail_width 0.018
 set strap_width 1.600
 set strap_pitch 5.400
 set macro_cut_pitch 0.100
+set macro_max_columns 6
 # Rails lie every 0.27 um from the core edge, VSS on even ones and VDD on odd ones. An M8
 # bundle holds nine straps, one on every second rail, and each net has one every 10.8 um.
 set row_height 0.270
