@@ -96,3 +96,14 @@ before the clock tree. A record of each run stands beside this table.
      - 0 (sign-off DRC passes)
      - 91,802
      - 36,217 with macros
+   * - 07-power-grid
+     - 383bfd0
+     - 3
+     - GDS, whole sign-off run
+     - +20.8 (routed, extracted, SS); sign-off +29.3
+     - 0
+     - +2.4 (FF); sign-off +5.1
+     - 11 edges over adjusted capacity, by one or two tracks
+     - 0 (sign-off DRC passes)
+     - 91,719
+     - 36,211 with macros
