@@ -379,6 +379,46 @@ gate. There is exactly one gating level.
 Fifteen scan chains run on ``compute_clk`` and one on ``fabric_clk``. No
 chain ends on a synchronizer's first stage.
 
+Port budgets
+------------
+
+The chip drives every input through the equivalent of a BUFx2 and puts 10 fF
+on every port, 4 fF on the capture ports, which abut the datapath. Budgets
+are taken against the mean arrival of the port's clock at its registers,
+except on the link, whose budget counts from the pin because nothing at the
+chip balances ``fabric_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+   * - ``cap_*``
+     - ``compute_clk``
+     - 330 ps
+     - none
+   * - ``link_*``
+     - ``fabric_clk``
+     - 1.0 ns
+     - 1.0 ns
+   * - ``scan_in``, ``scan_out`` in ``func``
+     - chain's clock
+     - 50 ps
+     - 50 ps
+   * - ``scan_en``, ``scan_in``, ``scan_out`` in ``shift``
+     - chain's clock
+     - 3 ns
+     - 3 ns
+
+A port net holds the chip's 10 fF and up to about 10 fF of the block's own
+wire and pins. A BUFx2 drives 20 fF in about 135 ps at SS, so every port is
+held to a transition of 150 ps, in both modes. Inside the block the limit is
+240 ps, a third of the compute period, which keeps every pin well inside the
+library's tables (320 ps). Both limits stand in the SDC of each mode, and
+the flow repairs to them.
+
 Floorplan
 ---------
 
@@ -429,9 +469,18 @@ Power grid
 The block draws about 130 mW at 0.7 V, 190 mA, and more than half of it in
 the twelve memories, whose supply pins are rows on M4 only 0.096 um high.
 The chip's bump map is not given. The grid is checked against a flip-chip
-array with each rail's bumps 50 um apart and 16 um pads, the second rail
-offset by half a pitch, so that some memories have no bump of one rail over
-them and take their current sideways on M8.
+array with each rail's bumps 50 um apart on a square grid and 16 um pads,
+the second rail offset by half a pitch in both directions. Each bump feeds
+the M9 straps of its net under its pad. Each of the chip's four instances
+stands beside its transmit chain's datapath and not on the bump grid, so any
+alignment of the array over the block is allowed, and the drop must hold at
+the worst one. At some alignments a memory has no bump of one rail over it
+and takes its current sideways on M8 or down its M9 straps.
+
+The drop check prices each memory at its own Liberty power plus the
+specification's figure for it (5 mW for a 2048x39 memory, 2 mW for each
+smaller one), about 8.8 and 5.8 mW a memory in all. That is stricter than
+the specification, which assumes 5 and 2 mW in all, and it stands.
 
 .. list-table::
    :header-rows: 1
@@ -450,9 +499,11 @@ them and take their current sideways on M8.
      - the other net's rail stacks pass between two straps, so every rail
        keeps its stacks to M9, and current crosses the memories sideways
    * - M8 over the head and tail and matrix memories
-     - a 0.28 um strap on every pin row of its net
+     - a 0.28 um strap on every pin row of its net, running 5 um past the
+       halo into the logic beside the memory, and joined across two
+       memories that abut
      - joins all of a row's stacks to M9, where bundles would cut most of
-       them
+       them, and lets a bump beside the memory feed it sideways
    * - Vias
      - single-cut stacks from each rail to M9, a row of cuts at 0.1 um pitch
        from each memory pin row to M9, an array at every M8 and M9 crossing

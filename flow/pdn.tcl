@@ -72,18 +72,114 @@ proc strap_near {net_name x_low y_low x_high y_high clearance} {
 }
 
 # Find the memories with pin row straps
-set macro_boxes {}
-set pin_rows {}
+# Each strap runs on past the memory's halo into the logic beside it, by up to row_strap_reach,
+# so that a bump over that logic feeds the memory sideways on M8 and not only down its own M9
+# straps. It leaves bundle_run of bundles before the next macro's halo, shared when that macro
+# reaches too, so that every rail there keeps a stack to an M9 strap of its net. Memories that
+# abut, with their rows at the same heights, share their straps.
 set halo [ord::microns_to_dbu $macro_halo]
+set end_gap [ord::microns_to_dbu $m8_end_gap]
+set bundle_run [ord::microns_to_dbu $bundle_run]
+set junction_overlap [ord::microns_to_dbu 0.76]
+set row_macros {}
+set other_boxes {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock] || [lsearch $row_strap_masters [$master getName]] < 0} {
+  if {![$master isBlock]} {
     continue
   }
   set box [$inst getBBox]
-  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   set mirrored [expr {[lsearch {MX R180} [$inst getOrient]] >= 0}]
+  set outline [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  if {[lsearch $row_strap_masters [$master getName]] >= 0} {
+    lappend row_macros [list $inst $outline [list [$master getName] [$box yMin] $mirrored]]
+  } else {
+    lappend other_boxes [list $outline {}]
+  }
+}
+foreach macro $row_macros {
+  lappend other_boxes [lrange $macro 1 2]
+}
+
+set m9_columns {}
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m9} {
+        lappend m9_columns [list [$box xMin] [$box xMax] $net_name]
+      }
+    }
+  }
+}
+set m9_columns [lsort -unique -integer -index 0 $m9_columns]
+
+set macro_boxes {}
+set pin_rows {}
+foreach macro $row_macros {
+  lassign $macro inst outline rows_key
+  lassign $outline x_low y_low x_high y_high
+  set reach [ord::microns_to_dbu [dict get $row_strap_reach [lindex $rows_key 0]]]
+  set reach_low [expr {max([$core xMin], $x_low - $reach)}]
+  set reach_high [expr {min([$core xMax], $x_high + $reach)}]
+  foreach other $other_boxes {
+    lassign $other other_outline other_key
+    lassign $other_outline other_x_low other_y_low other_x_high other_y_high
+    if {$other_outline eq $outline || $other_y_low + 2 * $halo >= $y_high || \
+        $other_y_high - 2 * $halo <= $y_low} {
+      continue
+    }
+    set shares [expr {$other_key ne {}}]
+    if {$other_x_high <= $x_low} {
+      set room [expr {$x_low - $other_x_high - $bundle_run}]
+      if {$shares} {
+        set room [expr {$room / 2}]
+      }
+      set reach_low [expr {max($reach_low, $x_low - max(0, $room))}]
+    } elseif {$other_x_low >= $x_high} {
+      set room [expr {$other_x_low - $x_high - $bundle_run}]
+      if {$shares} {
+        set room [expr {$room / 2}]
+      }
+      set reach_high [expr {min($reach_high, $x_high + max(0, $room))}]
+    } elseif {$other_key ne $rows_key} {
+      error "pdn: [$inst getName] overlaps a macro whose rows it cannot share"
+    }
+  }
+
+  # Join the straps to the bundles on the west
+  # The west end stops within an M9 strap, which then takes a cut array from the pin row straps
+  # and from the bundles that end beside them, so current passes between the two on M8 and M9.
+  # That joins one net, VSS for the lowest memory of a stack and the nets in turn above it, so
+  # that stacked memories feed each other the other net through their M9 straps. The east end
+  # stops in the gap before an M9 strap, because a partial array there breaks the M8 step rules.
+  set stack_position 0
+  foreach other $row_macros {
+    lassign [lindex $other 1] other_x_low other_y_low other_x_high other_y_high
+    if {$other_x_low == $x_low && $other_y_high <= $y_low + 2 * $halo} {
+      incr stack_position
+    }
+  }
+  set junction_net [lindex {VSS VDD} [expr {$stack_position % 2}]]
+  if {$reach_low < $x_low} {
+    foreach column $m9_columns {
+      lassign $column column_low column_high column_net
+      if {$column_net eq $junction_net && $column_low + $junction_overlap >= $reach_low} {
+        set reach_low [expr {min($x_low, $column_low + $junction_overlap)}]
+        break
+      }
+    }
+  }
+  foreach column $m9_columns {
+    lassign $column column_low column_high
+    if {$reach_high > $x_high && $reach_high > $column_low - 2 * $end_gap && $reach_high < $column_high + $end_gap} {
+      set reach_high [expr {max($x_high, $column_low - 2 * $end_gap)}]
+    }
+  }
+  lappend macro_boxes [list [expr {$reach_low - $end_gap}] $y_low [expr {$reach_high + $end_gap}] $y_high]
+  set box [$inst getBBox]
+  set master [$inst getMaster]
+  set mirrored [lindex $rows_key 2]
   foreach net_name {VDD VSS} {
     foreach mpin [[$master findMTerm $net_name] getMPins] {
       foreach shape [$mpin getGeometry] {
@@ -97,7 +193,7 @@ foreach inst [$block getInsts] {
           set row_low [expr {[$box yMin] + [$shape yMin]}]
           set row_high [expr {[$box yMin] + [$shape yMax]}]
         }
-        lappend pin_rows [list $net_name [$box xMin] [expr {($row_low + $row_high) / 2}] [$box xMax]]
+        lappend pin_rows [list $net_name $reach_low [expr {($row_low + $row_high) / 2}] $reach_high]
       }
     }
   }
@@ -144,10 +240,28 @@ foreach net_name {VDD VSS} first_center [list $m8_vdd_center $m8_vss_center] {
 puts "pdn: $strap_count M8 bundle straps drawn"
 
 # Draw a strap over each of their pin rows
+# Rows of memories that abut overlap, so each row's spans are merged first.
 set row_half_width [expr {[ord::microns_to_dbu $m8_row_strap_width] / 2}]
+set row_spans {}
 foreach row $pin_rows {
   lassign $row net_name x_low y x_high
-  draw_strap $net_name $x_low [expr {$y - $row_half_width}] $x_high [expr {$y + $row_half_width}]
+  dict lappend row_spans $net_name,$y [list $x_low $x_high]
+}
+set pin_rows {}
+dict for {key spans} $row_spans {
+  lassign [split $key ,] net_name y
+  set merged {}
+  foreach span [lsort -integer -index 0 $spans] {
+    if {[llength $merged] > 0 && [lindex $span 0] <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], [lindex $span 1])}]
+    } else {
+      lappend merged $span
+    }
+  }
+  foreach span $merged {
+    lappend pin_rows [list $net_name [lindex $span 0] $y [lindex $span 1]]
+    draw_strap $net_name [lindex $span 0] [expr {$y - $row_half_width}] [lindex $span 1] [expr {$y + $row_half_width}]
+  }
 }
 puts "pdn: [llength $pin_rows] M8 pin row straps drawn"
 
@@ -157,14 +271,24 @@ puts "pdn: [llength $pin_rows] M8 pin row straps drawn"
 set other_clearance [ord::microns_to_dbu $m8_clearance]
 set own_clearance [ord::microns_to_dbu $m8_cut_clearance]
 set removed_count 0
+set m9_width [ord::microns_to_dbu $strap_width]
+set stack_margin [ord::microns_to_dbu 0.2]
 foreach net_name {VDD VSS} other_name {VSS VDD} {
   set outlines {}
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
-      if {![$box isVia]} {
+      # A stack's M8 fill counts as its pad too, since it reaches past the cut
+      if {[$box isVia]} {
+        set pads [$box getViaBoxes]
+        set outline [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } elseif {[$box getTechLayer] eq $m8 && [$box getWireShapeType] eq "DRCFILL"} {
+        set pads [list $box]
+        set center [expr {([$box xMin] + [$box xMax]) / 2}]
+        set outline [list [expr {$center - $m9_width / 2}] [$box yMin] [expr {$center + $m9_width / 2}] [$box yMax]]
+      } else {
         continue
       }
-      foreach via_box [$box getViaBoxes] {
+      foreach via_box $pads {
         if {[[$via_box getTechLayer] getName] ne "M8"} {
           continue
         }
@@ -178,28 +302,26 @@ foreach net_name {VDD VSS} other_name {VSS VDD} {
           }
         }
         if {$remove} {
-          dict lappend outlines [expr {[$box yMin] / $bin_size}] \
-            [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          dict lappend outlines [expr {[lindex $outline 1] / $bin_size}] $outline
         }
       }
     }
   }
   foreach wire [[$block findNet $net_name] getSWires] {
     foreach box [$wire getWires] {
-      if {[$box isVia]} {
-        lassign [$box getViaXY] x y
-      } elseif {[$box getWireShapeType] eq "DRCFILL"} {
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      } else {
+      if {![$box isVia] && [$box getWireShapeType] ne "DRCFILL"} {
         continue
       }
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
       set inside 0
       foreach bin [list [expr {$y / $bin_size - 1}] [expr {$y / $bin_size}]] {
         if {[dict exists $outlines $bin]} {
           foreach outline [dict get $outlines $bin] {
             lassign $outline x_low y_low x_high y_high
-            if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high} {
+            # A rail's own via rows run far past a stack, and stay
+            if {$x >= $x_low && $x <= $x_high && $y >= $y_low && $y <= $y_high && \
+                [$box xMax] - [$box xMin] <= $x_high - $x_low + $stack_margin} {
               set inside 1
             }
           }
@@ -220,7 +342,6 @@ puts "pdn: $removed_count via and fill shapes of stacks near the M8 straps remov
 set cut_size [ord::microns_to_dbu 0.040]
 set cut_pitch [ord::microns_to_dbu $m8_cut_pitch]
 set m9_enclosure [ord::microns_to_dbu 0.020]
-set m9_width [ord::microns_to_dbu $strap_width]
 set array_vias {}
 proc array_via {width height} {
   if {[dict exists $::array_vias $width,$height]} {

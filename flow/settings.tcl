@@ -91,6 +91,13 @@ set m8_vss_center 8.100
 set m8_straps_per_bundle 9
 set m8_row_strap_width 0.280
 set row_strap_masters {fakeram_256x64 fakeram7_128x64}
+# Their pin row straps reach 5 um past the halo, which leaves a 20 um channel between two such
+# memories 8 um of bundles, holding an M9 strap of each net for the rails there. Longer reach
+# over logic cuts the stacks of the rails below it, and those cells then drop more than the
+# memory gains.
+set row_strap_reach {fakeram_256x64 5.000 fakeram7_128x64 5.000}
+set bundle_run 8.000
+set m8_end_gap 0.200
 set m8_clearance 0.050
 set m8_cut_clearance 0.060
 set m8_cut_pitch 0.114

@@ -61,10 +61,11 @@ def main():
         offset = half + index * half
         points = []
         boxes = []
-        y = offset + args.shift[1]
-        while y < height:
-            x = offset + args.shift[0]
-            while x < width:
+        # Start one pitch below the block, so that a shifted array keeps its first row and column
+        y = (offset + args.shift[1]) % args.pitch - args.pitch
+        while y < height + args.pad / 2:
+            x = (offset + args.shift[0]) % args.pitch - args.pitch
+            while x < width + args.pad / 2:
                 for strap_x, bottom, top, strap_width in straps[net]:
                     if abs(strap_x - x) > args.pad / 2:
                         continue

@@ -1,9 +1,11 @@
-include = ["signoff/dpda.limits.toml", "signoff/dpda.sources.toml"]
+include = ["signoff/dpda.limits.toml", "signoff/dpda.sources.$bumps.toml"]
 design = "design.json"
 
-# The layout that the layout checks read; CI reads the routed one
+# The layout that the layout checks read, and the alignment of the assumed bump
+# array that the drop check reads (make power-sources writes one file for each)
 [vars]
 layout = "6_final"
+bumps = "25_12.5"
 
 [files]
 synth = "build/dpda/1_synth.v"
