@@ -29,7 +29,7 @@ export SYNTH_NETLIST = $(CURDIR)/$(RESULTS)/1_synth.v
 export SDC_FILE      = $(CURDIR)/$(FUNC_SDC)
 export SHIFT_SDC_FILE = $(CURDIR)/$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check grid-estimate power-sources pictures signoff ci slvt xcheck unit-link clean FORCE
+.PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check grid-estimate power-sources ir-alignments pictures signoff ci ci-function ci-flow slvt xcheck unit-link clean FORCE
 .DEFAULT_GOAL := all
 all: finish
 
@@ -56,7 +56,7 @@ $(STAMPS)/route.md5: $(RESULTS)/4_cts.odb flow/route.tcl $(LAYOUT_COMMON) FORCE
 	$(refresh_stamp)
 $(STAMPS)/finish.md5: $(RESULTS)/5_route.odb flow/finish.tcl $(LAYOUT_COMMON) FORCE
 	$(refresh_stamp)
-$(STAMPS)/views.md5: $(RESULTS)/6_final.odb flow/views.tcl $(LAYOUT_COMMON) FORCE
+$(STAMPS)/views.md5: $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds flow/views.tcl $(LAYOUT_COMMON) FORCE
 	$(refresh_stamp)
 
 # Synthesis
@@ -88,11 +88,20 @@ finish: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.gds &: $(STAMPS)/finish.md5
 	$(call run_layout,6_final,flow/finish.tcl)
 
-# Hand-off views: LEF, Liberty at SS and FF, netlist, SPEF and SDC
-views: $(RESULTS)/views/$(DESIGN_TOP).lef
-$(RESULTS)/views/$(DESIGN_TOP).lef: $(STAMPS)/views.md5
-	@mkdir -p $(RESULTS)/views
-	$(call run_layout,7_views,flow/views.tcl)
+# Hand-off views
+# The block session extracts both RC corners and writes the GDS, LEF and netlist.
+# Each Liberty corner and each mode's SDC then has a session of its own.
+VIEWS        := $(RESULTS)/views
+BLOCK_VIEWS  := $(addprefix $(VIEWS)/$(DESIGN_TOP),.gds .lef .v _max.spef _min.spef)
+TIMING_VIEWS := $(addprefix $(VIEWS)/$(DESIGN_TOP)_,ss.lib ff.lib func.sdc shift.sdc)
+
+views: $(BLOCK_VIEWS) $(TIMING_VIEWS)
+$(BLOCK_VIEWS) &: $(STAMPS)/views.md5
+	@mkdir -p $(VIEWS) $(LOGS)
+	VIEW_SESSION=block $(call run_layout,7_views_block,flow/views.tcl)
+
+$(TIMING_VIEWS): $(VIEWS)/$(DESIGN_TOP)_%: $(VIEWS)/$(DESIGN_TOP)_max.spef $(VIEWS)/$(DESIGN_TOP)_min.spef
+	VIEW_SESSION=$(basename $*) $(call run_layout,7_views_$(basename $*),flow/views.tcl)
 
 # Equivalence of the synthesized and the routed netlist with the RTL
 EQUIVALENCE_ENV = EQUIVALENCE_CLOCKS="'compute_clk', 'fabric_clk'" EQUIVALENCE_RESET="compute_rst_n: 0, fabric_rst_n: 0" SYNTH_STAGES=$(RESULTS)/synth_stages
@@ -104,13 +113,24 @@ equivalence-route: $(RESULTS)/5_route.odb
 	$(EQUIVALENCE_ENV) $(call run_equivalence,$(RESULTS)/5_route.v,$(RESULTS)/equivalence_route)
 
 # Drop estimate of the power grid on the placed design
+# Each alignment of the bump array runs in a session of its own, GRID_JOBS at a time.
+comma       := ,
+BUMP_SHIFTS ?= 0,0 25,0 0,25 25,25 25,12.5
+GRID_JOBS   ?= 2
 grid-estimate: $(RESULTS)/3_place.odb
-	$(call run_layout,3_grid_estimate,flow/grid_estimate.tcl)
-	grep -E "^Net|Percentage drop" $(LOGS)/3_grid_estimate.log
+	printf '%s\n' $(BUMP_SHIFTS) | xargs -P $(GRID_JOBS) -I '{}' bash -c \
+	  'tag=$$(echo {} | tr , _); BUMP_SHIFT="$$(echo {} | tr , " ")" $(call run_layout,3_grid_estimate_$$tag,flow/grid_estimate.tcl) > /dev/null'
+	for tag in $(subst $(comma),_,$(BUMP_SHIFTS)); do \
+	  grep -H -E "^Net|Percentage drop" $(LOGS)/3_grid_estimate_$$tag.log; \
+	done
 
 # Feed points of the assumed bump array on the routed grid, for sign-off
+# One file for each alignment of the array in BUMP_SHIFTS, named by its shift
 power-sources: $(RESULTS)/6_final.odb
-	python3 scripts/power_sources.py $(RESULTS)/6_final.def --pitch 50 --pad 16 > signoff/dpda.sources.toml
+	for shift in $(BUMP_SHIFTS); do \
+	  python3 scripts/power_sources.py $(RESULTS)/6_final.def --pitch 50 --pad 16 --shift $${shift/,/ } \
+	    > signoff/dpda.sources.$${shift/,/_}.toml; \
+	done
 
 # SLVT share of the latest netlist or layout
 slvt: $(RESULTS)/1_synth.v
@@ -132,9 +152,22 @@ pictures: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_FILE=$(RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_FILE=$(RESULTS)/3_place.def HEAT_MAP="Estimated Congestion (RUDY)" PICTURE_FILE=$(RESULTS)/3_place_congestion.png openroad -no_init -no_splash -exit scripts/picture.tcl
 
-signoff: finish views xcheck
+signoff: finish views xcheck unit-link scan-shift floorplan-check
 	tclsh scripts/slvt_share.tcl $(RESULTS)/6_final.def
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
+	$(MAKE) ir-alignments
+
+# Power and drop at the other alignments of the bump array
+# The whole run judges the alignment that signoff/dpda.toml names; these judge the rest.
+IR_SHIFTS ?= 0_0 25_0 0_25 25_25
+ir-alignments:
+	mkdir -p $(SIGNOFF_OUT)
+	for tag in $(IR_SHIFTS); do \
+	  signoff run $(SIGNOFF) --only power,ir -D bumps=$$tag -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ir-$$tag > $(SIGNOFF_OUT)/ir-$$tag.log 2>&1 & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for tag in $(IR_SHIFTS); do tail -n 3 $(SIGNOFF_OUT)/ir-$$tag.log; done; \
+	exit $$status
 
 # Four-state check that no control output is unknown after reset
 xcheck: xcheck-sim
@@ -144,18 +177,35 @@ unit-link:
 	BUILD_DIR=$(CURDIR)/build/link JOBS=$(NUM_CORES) tests/unit/link/run.sh
 
 # What CI runs
-# The function checks, the unit and four-state benches, the flow at full size
-# through detailed routing and the GDS, the early check on the placed design,
-# the floorplan and scan check, the scan flush, the layout checks of sign-off
-# on the final design, and equivalence of the routed netlist.
+# The function checks run beside the flow, which takes eight threads at full size through
+# detailed routing, with the early check and the floorplan and scan check on the placed
+# design, and equivalence of the routed netlist at the end. The layout checks of sign-off,
+# the scan flush and the unit and four-state benches run in make signoff.
+CI_FLOW_CORES    := 8
+CI_FUNCTION_JOBS ?= $(shell jobs=$$(( $$(nproc) - $(CI_FLOW_CORES) )); echo $$(( jobs < 2 ? 2 : (jobs > 6 ? 6 : jobs) )))
+
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci-function
-	$(MAKE) unit-link xcheck
-	$(MAKE) finish NUM_CORES=8
+	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function:
+	@mkdir -p $(SIGNOFF_OUT)
+	@date +"ci: function checks start %T"
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci-function \
+	  > $(SIGNOFF_OUT)/ci-function.log 2>&1 || { tail -n 40 $(SIGNOFF_OUT)/ci-function.log; exit 1; }
+	tail -n 12 $(SIGNOFF_OUT)/ci-function.log
+	@date +"ci: function checks end %T"
+
+ci-flow:
+	@date +"ci: flow start %T"
+	$(MAKE) place NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: placed %T"
 	$(MAKE) early floorplan-check
-	$(MAKE) scan-shift
-	signoff run $(SIGNOFF) --only placement,macros,grid,routing,slack,constrained -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/ci-layout
-	$(MAKE) equivalence-route
+	@date +"ci: early and floorplan checks end %T"
+	$(MAKE) route NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: routed %T"
+	$(MAKE) equivalence-route NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: equivalence end %T"
 
 clean:
 	rm -rf $(RESULTS)
