@@ -102,7 +102,13 @@ modes = ["shift"]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# Update throughput with eight lanes
+# Update length against the bound for the lane count built, 22,000 + 336,000 / lanes
 [[goal]]
-figure = "bench_update_cycles"
-max = 64000
+figure = "update_cycles_over_bound"
+value = "bench_update_cycles / (22000 + 336000 / bench_lanes)"
+max = 1.0
+
+# Outline fixed at RTL freeze, 193.59 x 289.17 um
+[[goal]]
+figure = "die_area_um2"
+max = 55981
