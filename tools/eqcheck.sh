@@ -67,10 +67,13 @@ if [ -n "${SYNTH_STAGES:-}" ] && [ -d "$SYNTH_STAGES" ]; then
   hints="hints: ['in/stages']"
 fi
 
-# Hold x of the reference as any value if the reference reports one
+# Prove with the reference's x free
+# The netlist must then agree whatever value an x of the reference holds, which
+# is the stronger check; the findings are kept for the log.
 golden_x=free
 if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work_dir/in/ref.findings"; then
-  golden_x=dont_care
+  echo "eqcheck: the reference holds x or case findings, proved with x free:"
+  grep -E '^(x|undriven|full_case|parallel_case)\b' "$work_dir/in/ref.findings"
 fi
 
 # Write the job
