@@ -4,7 +4,7 @@ SHELL        := bash
 .SHELLFLAGS  := -o pipefail -c
 
 DESIGN_TOP   := dpda
-LANES        ?= 3
+LANES        ?= $(shell sed -n "s/^ *localparam int LANES = \([0-9]*\);.*/\1/p" rtl/dpda_params.sv)
 NUM_CORES    ?= 8
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 

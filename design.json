@@ -1,6 +1,7 @@
 {
   "top": "dpda",
   "files": [
+    "rtl/dpda_params.sv",
     "rtl/dpda.sv",
     "rtl/dpda_async_fifo.sv",
     "rtl/dpda_basis.sv",
@@ -54,6 +55,7 @@
   "bench": {
     "top": "dpda_tb",
     "files": [
+      "rtl/dpda_params.sv",
       "tb/dpda_tb_link.sv",
       "tb/dpda_tb_stream.sv",
       "tb/dpda_tb_host.sv",

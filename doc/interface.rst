@@ -130,6 +130,7 @@ time, and a word is accepted only in a cycle with both ``link_in_valid`` and
 ``link_in_ready`` high.
 
 The block is built with ``LANES`` correlator lanes, three in this release.
+The package ``dpda_params`` sets the default, which the testbench reads too.
 The parameter changes only the update time.
 
 Packets

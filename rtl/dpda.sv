@@ -1,6 +1,6 @@
 // Pumori-DPDA top
 module dpda #(
-  parameter int LANES = 3
+  parameter int LANES = dpda_params::LANES
 ) (
   input  logic        compute_clk,
   input  logic        compute_rst_n,

@@ -153,6 +153,7 @@ module dpda_tb;
     host.update_success(1);
     host.check_results("pa_second");
 
+    $display("FIGURE lanes %0d", dpda_params::LANES);
     $display("FIGURE update_cycles %0d", host.update_cycles_max);
     $display("FIGURE update_start_ns %0d", int'(host.update_start_time));
     $display("FIGURE update_end_ns %0d", int'(host.update_end_time));

@@ -2,7 +2,7 @@
 `timescale 1ns/1ps
 
 module dpda_tb_host #(
-  parameter int LANES = 3
+  parameter int LANES = dpda_params::LANES
 ) (
   input  logic        compute_clk,
   input  logic        fabric_clk,

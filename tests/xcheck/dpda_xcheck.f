@@ -3,6 +3,7 @@ tests/models/fakeram7_2048x39.v
 tests/models/fakeram_256x128.v
 tests/models/fakeram_256x64.v
 tests/models/fakeram7_128x64.v
+rtl/dpda_params.sv
 rtl/dpda.sv
 rtl/dpda_async_fifo.sv
 rtl/dpda_basis.sv
