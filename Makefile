@@ -29,7 +29,7 @@ export SYNTH_NETLIST = $(CURDIR)/$(RESULTS)/1_synth.v
 export SDC_FILE      = $(CURDIR)/$(FUNC_SDC)
 export SHIFT_SDC_FILE = $(CURDIR)/$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check grid-estimate power-sources ir-alignments pictures signoff ci ci-function ci-flow slvt xcheck unit-link clean FORCE
+.PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check grid-estimate power-sources ir-alignments pictures signoff ci ci-function ci-flow slvt xcheck unit-link rules clean FORCE
 .DEFAULT_GOAL := all
 all: finish
 
@@ -152,7 +152,7 @@ pictures: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_FILE=$(RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_FILE=$(RESULTS)/3_place.def HEAT_MAP="Estimated Congestion (RUDY)" PICTURE_FILE=$(RESULTS)/3_place_congestion.png openroad -no_init -no_splash -exit scripts/picture.tcl
 
-signoff: finish views xcheck unit-link scan-shift floorplan-check
+signoff: finish views xcheck unit-link rules scan-shift floorplan-check
 	tclsh scripts/slvt_share.tcl $(RESULTS)/6_final.def
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
 	$(MAKE) ir-alignments
@@ -171,6 +171,10 @@ ir-alignments:
 
 # Four-state check that no control output is unknown after reset
 xcheck: xcheck-sim
+
+# Top-level bench with the internal design rules bound into the RTL
+rules:
+	BUILD_DIR=$(CURDIR)/build/tb/rules JOBS=$(NUM_CORES) tests/rules/run.sh
 
 # Link and control unit benches
 unit-link:

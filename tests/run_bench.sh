@@ -7,6 +7,7 @@ rtl=${RTL_DIR:-rtl}
 build=${BUILD_DIR:-build/tb/bench}
 period_ns=0.7407
 jobs=${JOBS:-3}
+extra_sources=${EXTRA_SOURCES:-}
 
 # Bench entries, as listed in design.json, unless given as arguments
 [ "$#" -gt 0 ] || set -- "+test=workload" "+test=resets +seed=1" "+test=errors +seed=2" "+test=random +seed=3" "+test=rounding +seed=4" "+test=pairing +seed=5"
@@ -18,7 +19,7 @@ start=$(date +%s)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -j "$jobs" --top-module dpda_tb -Mdir "$build/obj" -o dpda_tb \
     tests/models/*.v "$rtl"/*.sv \
-    tb/dpda_tb_link.sv tb/dpda_tb_stream.sv tb/dpda_tb_host.sv tb/dpda_tb.sv \
+    tb/dpda_tb_link.sv tb/dpda_tb_stream.sv tb/dpda_tb_host.sv tb/dpda_tb.sv $extra_sources \
     > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "build failed"
@@ -37,8 +38,8 @@ for entry in "$@"; do
   wall=$(echo "$(date +%s.%N) - $start" | bc)
   last=$(grep -v '^- ' "$log" | tail -1)
   printf '%-28s %6.1f s  %s\n' "$name" "$wall" "$last"
-  grep -E '^FIGURE|CHECK FAIL' "$log" | head -20
-  if [ "$last" != "BENCH PASS" ] || grep -q 'BENCH FAIL' "$log"; then
+  grep -E '^FIGURE|CHECK FAIL|RULE FAIL' "$log" | head -20
+  if [ "$last" != "BENCH PASS" ] || grep -qE 'BENCH FAIL|RULE FAIL' "$log"; then
     failed=1
   fi
 done

@@ -1,0 +1,67 @@
+// Internal design rules
+
+// A gated clock rises only with its own clock
+module dpda_clock_gate_rules (
+    input logic clk,
+    input logic gated_clk
+);
+
+  int failures = 0;
+
+  // Report the first few rises only, because a wrong gate fails every cycle
+  always @(posedge gated_clk) begin
+    if (clk !== 1'b1) begin
+      failures++;
+      if (failures <= 3) begin
+        $display("RULE FAIL %m: gated clock rose at %0.3f ns with its clock at %b", $realtime, clk);
+        $error("gated clock out of phase");
+      end
+    end
+  end
+
+endmodule
+
+// The pass table is read into the lane settings at pass setup alone
+module dpda_correlator_rules #(
+    parameter int WIDTH = 1
+) (
+    input logic             clk,
+    input logic             reset,
+    input logic             setup,
+    input logic [WIDTH-1:0] settings
+);
+
+  int               failures = 0;
+  logic             judged = 1'b0;
+  logic             loaded;
+  logic [WIDTH-1:0] settings_before;
+
+  // Compare each cycle's settings with the cycle before
+  always @(posedge clk) begin
+    if (judged && !loaded && settings !== settings_before) begin
+      failures++;
+      if (failures <= 3) begin
+        $display("RULE FAIL %m: lane settings changed at %0.3f ns outside pass setup and reset", $realtime);
+        $error("lane settings changed outside pass setup");
+      end
+    end
+    judged <= judged | reset;
+    loaded <= setup | reset;
+    settings_before <= settings;
+  end
+
+endmodule
+
+bind dpda_clock_gate dpda_clock_gate_rules clock_gate_rules (
+    .clk      (clk),
+    .gated_clk(gated_clk)
+);
+
+bind dpda_correlator dpda_correlator_rules #(
+    .WIDTH($bits({lane_lag, lane_slot, pass_a_select, pass_b_select}))
+) correlator_rules (
+    .clk     (clk),
+    .reset   (reset),
+    .setup   (state == SETUP),
+    .settings({lane_lag, lane_slot, pass_a_select, pass_b_select})
+);
