@@ -107,3 +107,26 @@ before the clock tree. A record of each run stands beside this table.
      - 0 (sign-off DRC passes)
      - 91,719
      - 36,211 with macros
+   * - 08-any-alignment
+     - f71108e, run at b651a57
+     - 3
+     - GDS, whole sign-off run at the worst bump alignment, drop alone at
+       four more
+     - +19.2 (routed, extracted, SS); sign-off +25.3
+     - 0
+     - +6.2 (FF); sign-off +6.1
+     - 2 edges over adjusted capacity, by one track
+     - 0 (sign-off DRC passes)
+     - 92,084
+     - 36,247 with macros
+   * - 09-ci-time
+     - 4d9ea76
+     - 3
+     - detailed routing in a fresh clone (make ci)
+     - same layout as 08
+     - 0
+     - same layout as 08
+     - 2 edges, by one track
+     - 0
+     - 92,084
+     - 36,247 with macros
