@@ -1,0 +1,577 @@
+Pumori-DPDA integration
+=======================
+
+Pumori-DPDA is a flat hard macro in ASAP7 with twelve SRAMs, built with three
+correlator lanes. The chip places one beside each transmit chain. The chain's
+datapath abuts the west edge and drives the capture streams, and the control
+fabric reaches the packet link on the south edge. Each figure below names
+its run and commit as the README's table of targets does, and most come from
+the layout of commit f71108e and the whole sign-off run ``closing`` at commit
+b651a57, which has the same netlist and layout.
+The README gives the state of sign-off.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Run, commit
+   * - Outline
+     - 193.59 x 289.17 um (55,980 um2), origin at the lower-left corner
+     - sign-off ``closing``, b651a57
+   * - Core
+     - 191.43 x 287.01 um, 1.08 um inside the outline
+     - sign-off ``closing``, b651a57
+   * - Placed cells
+     - 92,084 in the final netlist, 66.0% of the core with the twelve
+       memories
+     - scripts/slvt_share.tcl on 6_final.def, f71108e; sign-off ``closing``, b651a57
+
+The outline is a whole number of sites (0.054 um) and rows (0.27 um). The
+layout was built and checked in R0 only. Place the block with its origin on a
+multiple of 0.048 um in x and y, so that each signal pin lies on an M4 or M5
+routing track of the chip. A mirrored copy puts its pins on other edges and
+needs its origin chosen again for the tracks.
+
+The signal pins are on the west and south edges. Positions are pin centres
+from the origin. Each pin is 0.024 um wide and reaches 0.4 um into the block
+from its edge, and neighbours are 0.192 um (four tracks) apart. The north and
+east edges have no pins.
+
+.. list-table:: Signal pins (``make finish``, f71108e)
+   :header-rows: 1
+
+   * - Edge, layer
+     - Pins, in order along the edge
+     - Position (um)
+     - Direction
+   * - west, M4
+     - ``cap_fb_valid``
+     - y 117.468
+     - in
+   * - west, M4
+     - ``cap_fb_data[31]`` down to ``cap_fb_data[0]``
+     - y 117.276 to 111.324
+     - in
+   * - west, M4
+     - ``compute_rst_n``
+     - y 111.132
+     - in
+   * - west, M4
+     - ``compute_clk``
+     - y 110.940
+     - in
+   * - west, M4
+     - ``cap_pd_valid``
+     - y 110.748
+     - in
+   * - west, M4
+     - ``cap_pd_data[31]`` down to ``cap_pd_data[0]``
+     - y 110.556 to 104.604
+     - in
+   * - south, M5
+     - ``scan_en``
+     - x 38.268
+     - in
+   * - south, M5
+     - ``scan_in[0]`` to ``scan_in[15]``
+     - x 38.460 to 41.340
+     - in
+   * - south, M5
+     - ``link_in_valid``
+     - x 41.532
+     - in
+   * - south, M5
+     - ``link_in_data[0]`` to ``link_in_data[63]``
+     - x 41.724 to 53.820
+     - in
+   * - south, M5
+     - ``link_in_ready``
+     - x 54.012
+     - out
+   * - south, M5
+     - ``fabric_rst_n``
+     - x 54.204
+     - in
+   * - south, M5
+     - ``fabric_clk``
+     - x 54.396
+     - in
+   * - south, M5
+     - ``link_out_valid``
+     - x 54.588
+     - out
+   * - south, M5
+     - ``link_out_data[0]`` to ``link_out_data[63]``
+     - x 54.780 to 66.876
+     - out
+   * - south, M5
+     - ``link_out_ready``
+     - x 67.068
+     - in
+   * - south, M5
+     - ``scan_out[0]`` to ``scan_out[15]``
+     - x 67.260 to 70.140
+     - out
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Used in the block for
+     - In the abstract
+   * - M1, M2
+     - cell pins, signals on M2, supply rails
+     - obstructed over the outline
+   * - M3 to M7
+     - signals (the clock on M4 to M7), rail via stacks
+     - obstructed over the outline, signal pins on M4 and M5
+   * - M8
+     - supply straps
+     - obstructed over the outline
+   * - M9
+     - supply straps, which are also the VDD and VSS pins
+     - obstructed over the outline except at the pins
+
+The abstract obstructs M1 to M9 over the whole outline, so no chip wire can
+cross the block, and you reach it only at its pins.
+
+Keep-out
+~~~~~~~~
+
+The plan sets no keep-out around the block, and the block itself needs no
+placement halo. Its rows stand 1.08 um inside the outline and its M9 straps
+at least 1.04 um inside it. The outermost straps are 1.63 um from the west
+edge and 1.36 um from the east edge, more than the 1.0 um that wide M9 needs,
+so a chip strap can run along either edge. The block needs room for the
+chip's wires at its two pin groups: M4 tracks west of the outline from y 104.6
+to 117.5 um, and M5 tracks south of it from x 38.3 to 70.1 um. Abutment with
+chip cells or straps was not checked, because DRC ran on the block alone.
+
+Power
+-----
+
+The block has one supply pair at 0.7 V nominal (0.63 V at SS). Its pins are
+the M9 straps of its grid, 1.6 um wide, from y 1.04 to 288.13 um. VSS and VDD
+alternate every 2.7 um, so each net has a strap every 5.4 um: 37 VSS straps
+from x 1.63 um and 36 VDD straps from x 4.33 um. The block has no ring, and
+its M8 straps are not pins. It draws 130.5 mW on the workload at TT, an estimate
+for the memories (sign-off ``closing``, b651a57).
+
+The chip's bump map was not given, so the grid is designed and checked
+against the flip-chip array below (the plan, section Power grid). You can
+place that array at any alignment over the block.
+
+.. list-table:: Bump array that the grid assumes
+   :header-rows: 1
+
+   * - Property
+     - Value
+   * - Bumps of one rail
+     - 50 um apart on a square grid
+   * - Second rail
+     - offset by half a pitch (25 um) in x and in y
+   * - Pad
+     - 16 um
+   * - Feed
+     - each bump feeds the M9 straps of its net that lie under its pad
+   * - Alignment over the block
+     - any
+
+The drop is static, with ideal supplies at the bumps. The chip's drop
+between its supply and the bumps adds to it, and the specification shares
+the limit of 3% per rail between the two levels. The chip must therefore keep
+its drop within what the block leaves at the worst alignment.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+     - Limit
+     - Run, commit
+   * - Block drop at the worst alignment found (25 um east, 12.5 um north)
+     - 2.79% (19.5 mV)
+     - 1.41% (9.9 mV)
+     - 3% (21 mV)
+     - sign-off ``closing``, b651a57
+   * - Block drop, worst of the four half-pitch offsets
+     - 2.72% (19.1 mV)
+     - 2.66% (18.6 mV)
+     - 3% (21 mV)
+     - ``make ir-alignments``, f71108e
+   * - Left for the chip's drop, 3% less the larger of the rows above
+     - 0.21% (1.5 mV)
+     - 0.34% (2.4 mV)
+     - 
+     - 
+
+The worst alignment was found by the router's drop estimate over 16
+alignments in 12.5 um steps (the run record Static drop at any bump
+alignment). Alignments between those steps were not judged. The drop rests
+on the memories' Liberty power plus the specification's figures, so it is an
+estimate.
+
+Clocks
+------
+
+``compute_clk`` (740.7 ps) enters at the middle of the west pin group and runs
+a designed tree to the registers and memories. Insertion delay is the latest
+arrival from the pin over every register and memory clock pin, and skew is
+the spread of those arrivals, both with the SDC's 5% derate. The mean
+arrival is taken midway between the early and late arrival of each register,
+with the memories and clock gates left out, as the port budgets use it.
+
+.. list-table:: ``compute_clk``, routed
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Limit
+     - Run, commit
+   * - Insertion delay
+     - 335.0 ps
+     - 198.5 ps
+     - 380 ps
+     - scripts/clock_report.tcl in ``make finish``, f71108e
+   * - Skew
+     - 30.7 ps
+     - 16.6 ps
+     - 60 ps
+     - scripts/clock_report.tcl in ``make finish``, f71108e
+   * - Register arrivals
+     - 304.4 to 335.0 ps
+     - 181.9 to 198.5 ps
+     - 
+     - scripts/clock_report.tcl in ``make finish``, f71108e
+   * - Memory clock arrivals (estimate)
+     - 314.1 to 334.1 ps
+     - 188.2 to 193.2 ps
+     - 
+     - scripts/clock_report.tcl in ``make finish``, f71108e
+   * - Mean register arrival
+     - 301.8 ps
+     - 178.9 ps
+     - 
+     - sign-off ``closing``, b651a57
+   * - Port registers, furthest from the mean
+     - 10.7 ps
+     - 4.6 ps
+     - 37.0 ps
+     - sign-off ``closing``, b651a57
+
+The capture ports' 330 ps input delay counts from the mean register arrival,
+so the chip must balance ``compute_clk`` against the datapath that drives
+them. Its clock must reach the datapath registers that launch the capture
+streams at its latency to the block's ``compute_clk`` pin plus 301.8 ps at
+SS and plus 178.9 ps at FF. The 330 ps then covers the datapath's
+clock-to-output, its wires to the west pins and the chip's skew against that
+point. A launch later than the balance point takes its lateness from the
+330 ps. An earlier one takes it from hold, because the minimum input delay is
+0 ps. The balance must hold at both corners. In the written func SDC the
+budget refers to the clock pin of the register nearest the mean.
+
+``fabric_clk`` (2 ns) is not balanced against anything at the chip. The link
+budgets count from the edge at the block's ``fabric_clk`` pin, so the block's
+insertion on this clock falls within its share and the chip need not
+match it. The two clocks are asynchronous, and the block synchronizes
+between them.
+
+.. list-table:: ``fabric_clk``, routed
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+     - Run, commit
+   * - Mean register arrival
+     - 182.4 ps
+     - 108.9 ps
+     - sign-off ``closing``, b651a57
+   * - Port registers, furthest from the mean
+     - 1.8 ps
+     - 2.0 ps
+     - sign-off ``closing``, b651a57
+
+Port timing
+-----------
+
+Budgets are the chip's share of each path, given as input and output delays
+in the SDC of each mode. The mean arrival is that of the port's clock.
+
+.. list-table:: Functional mode (``func``)
+   :header-rows: 1
+
+   * - Ports
+     - Counted from
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``cap_fb_valid``, ``cap_fb_data``, ``cap_pd_valid``, ``cap_pd_data``
+     - ``compute_clk``, mean arrival
+     - 330 ps, 0 ps
+     - 
+   * - ``link_in_valid``, ``link_in_data``, ``link_out_ready``
+     - ``fabric_clk`` at the pin
+     - 1.0 ns, 0 ns
+     - 
+   * - ``link_in_ready``, ``link_out_valid``, ``link_out_data``
+     - ``fabric_clk`` at the pin
+     - 
+     - 1.0 ns, 0 ns
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``compute_clk``, mean arrival
+     - 50 ps, 0 ps
+     - 50 ps, 0 ps
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``fabric_clk``, mean arrival
+     - 50 ps, 0 ps
+     - 50 ps, 0 ps
+   * - ``scan_en``
+     - held at 0
+     - 
+     - 
+   * - ``compute_rst_n``, ``fabric_rst_n``
+     - asynchronous
+     - none, and the block bounds its path from the pin to the reset
+       synchronizers at 600 ps
+     - 
+
+.. list-table:: Scan shift mode (``shift``), both clocks at 10 ns
+   :header-rows: 1
+
+   * - Ports
+     - Counted from
+     - Input delay, max and min
+     - Output delay, max and min
+   * - ``scan_en``, ``scan_in[14:0]``, ``scan_out[14:0]``, capture ports
+     - ``compute_clk``, mean arrival
+     - 3.0 ns, 0 ns
+     - 3.0 ns, 0 ns
+   * - ``scan_in[15]``, ``scan_out[15]``, link ports
+     - ``fabric_clk``, mean arrival
+     - 3.0 ns, 0 ns
+     - 3.0 ns, 0 ns
+   * - ``compute_rst_n``, ``fabric_rst_n``
+     - asynchronous
+     - as in ``func``
+     - 
+
+The SDC of both modes takes every input as driven by a BUFx2_ASAP7_75t_L
+and every output as driving 10 fF. The input nets carry 4 fF (capture
+ports) or 10 fF (the rest). Your drivers must give at most the SDC's max
+transition at the block's inputs. The reset pins can be driven from any clock
+or from none.
+
+.. list-table:: Transitions
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run, commit
+   * - The SDC's max transition at input and output ports, both modes
+     - 150 ps
+     - constraints of both modes
+   * - The SDC's max transition on the rest of the design
+     - 240 ps
+     - constraints of both modes
+   * - Worst transition at SS, against these limits
+     - 102.6 ps at ``scan_in[11]``, no pin over either limit
+     - sign-off ``closing``, b651a57
+
+Resets
+------
+
+Both resets are asynchronous and active low. Each one acts at once in its
+domain. The other domain sees it through a two-flop synchronizer, within
+three cycles of its clock, on assertion as on release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears at once
+     - Seen by the other domain
+     - Minimum low time
+   * - ``compute_rst_n``
+     - the capture, the update, the registers and the compute side of the
+       link
+     - within three ``fabric_clk`` cycles
+     - 16 ns, with both clocks running
+   * - ``fabric_rst_n``
+     - the link interface, the packet framing and the fabric side of the
+       link
+     - within three ``compute_clk`` cycles
+     - 16 ns, with both clocks running
+
+You can apply the resets alone or together, in any order, and you need not
+synchronize either pin to a clock. The 16 ns covers the round trip of a link
+close, three cycles of each clock (8.2 ns), as the plan derives in its
+section Clocks, resets and modes. Either reset closes the link within three
+``fabric_clk`` cycles of falling, with ``link_in_ready`` low. The link reopens
+at most 16 ``fabric_clk`` cycles after the later reset rises, so send nothing
+until ``link_in_ready`` is high again. Capture samples are ignored while
+``compute_rst_n`` is low. The registers (SKIP_FB, SKIP_PD and LAMBDA) are
+cleared only by ``compute_rst_n``, so write them again after it. In the
+four-state simulation no control output is unknown after reset (``make
+xcheck``, b651a57).
+
+.. list-table:: A reset of one domain alone
+   :header-rows: 1
+
+   * - In flight
+     - ``compute_rst_n`` alone
+     - ``fabric_rst_n`` alone
+   * - capture
+     - abandoned, no capture stored
+     - continues
+   * - update
+     - abandoned, coefficients invalid
+     - continues, and its packets leave once the link reopens
+   * - inbound packet
+     - lost, and its remaining words are dropped as they arrive
+     - lost, and the block expects a header next. Send a cut WRITE again in
+       full.
+   * - outbound packet
+     - finished with zero words, then ABORTED
+     - abandoned. A cut COEFFS packet is dropped with its UPDATE_DONE.
+   * - registers
+     - reset
+     - kept
+   * - memories
+     - kept, with the capture-stored and coefficients-valid flags clear
+     - kept
+
+The interface document, section Resets, gives the full rules for cut and
+queued packets.
+
+Scan
+----
+
+The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to
+``scan_out[i]``, and each chain stays within one clock domain.
+
+.. list-table:: Scan chains (``make finish`` and ``make scan-shift``, f71108e)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - ``scan_out`` gives
+   * - 0, 1, 3, 5, 6, 8, 10, 11, 13
+     - ``compute_clk``
+     - 1,063
+     - the complement of what entered
+   * - 2, 4, 7, 9, 12, 14
+     - ``compute_clk``
+     - 1,064
+     - what entered
+   * - 15
+     - ``fabric_clk``
+     - 752
+     - what entered
+
+Hold ``scan_en`` high to shift. In shift mode both clocks run at 10 ns
+(100 MHz) with no phase relation between them, because no chain crosses a
+clock. With ``scan_en`` high the clock gates are open and no memory is
+accessed. The scan flop has only an inverted output, so each flop takes the
+complement of the one before it, and a chain of odd length returns the
+complement of its input. Of the 16,747 registers (sign-off ``closing``,
+b651a57), the 44 flops of the link and reset synchronizers stay out of the
+chains. ``make place`` writes the order of each chain, from scan input to
+scan output, to build/dpda/scan_chains.txt. The scan flush through all 16
+chains passes on the routed netlist (``make scan-shift``, f71108e).
+
+Hand-off views
+--------------
+
+``make finish`` writes the merged GDS, and ``make views`` copies it and writes
+the other views from the final layout into build/dpda/views. The LEF and both Liberty
+views are also committed in views/, and sign-off checks that they equal a
+rebuild (sign-off ``closing``, b651a57).
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Built file
+     - Target
+     - Committed
+   * - Merged GDS
+     - build/dpda/views/dpda.gds, a copy of 6_final.gds
+     - ``make views``
+     - no
+   * - Abstract LEF
+     - build/dpda/views/dpda.lef
+     - ``make views``
+     - views/dpda.lef
+   * - Liberty at SS (0.63 V, 100 C)
+     - build/dpda/views/dpda_ss.lib
+     - ``make views``
+     - views/dpda_ss.lib
+   * - Liberty at FF (0.77 V, 0 C)
+     - build/dpda/views/dpda_ff.lib
+     - ``make views``
+     - views/dpda_ff.lib
+   * - Netlist, without taps and fillers
+     - build/dpda/views/dpda.v
+     - ``make views``
+     - no
+   * - SPEF, maximum and minimum RC
+     - build/dpda/views/dpda_max.spef, dpda_min.spef
+     - ``make views``
+     - no
+   * - SDC of ``func``
+     - build/dpda/views/dpda_func.sdc, written by the timer
+     - ``make views``
+     - source in constraints/dpda_func.sdc
+   * - SDC of ``shift``
+     - build/dpda/views/dpda_shift.sdc, written by the timer
+     - ``make views``
+     - source in constraints/dpda_shift.sdc
+
+The kit has no layout of its SRAM macros, so the twelve memories are empty
+cells in the merged GDS, and DRC and LVS took them as their LEF pins. Their
+layout must be added where the chip's GDS is merged. Both SPEF files come from
+the kit's single set of extraction rules, which gives one model, so they are
+equal; each Liberty corner reads its own. Both source
+SDC files take the mean arrival from the sign-off command's SDC helper. The
+written SDC files have the budgets resolved and do not need it.
+
+Estimates
+~~~~~~~~~
+
+The memories have only a typical timing view, which stands in for SS and FF
+with a 10% derate, and their power is the typical view's plus the
+specification's 5 mW per 2048x39 memory and 2 mW per smaller one. These
+figures rest on that model and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run, commit
+   * - Slack on paths to and from the memories
+     - within the sign-off slack, +25.3 ps setup at SS and +6.1 ps hold at
+       FF overall
+     - sign-off ``closing``, b651a57
+   * - Memory power on the workload
+     - 84.3 of 130.5 mW
+     - sign-off ``closing``, b651a57
+   * - Static IR drop, which rests on that power
+     - 2.79% VDD and 1.41% VSS at the worst alignment found
+     - sign-off ``closing``, b651a57
+   * - Memory clock arrivals
+     - 314.1 to 334.1 ps at SS, 188.2 to 193.2 ps at FF
+     - scripts/clock_report.tcl in ``make finish``, f71108e
+   * - Insertion delay at SS and FF
+     - 335.0 and 198.5 ps, both set at a register, with the memories within
+     - scripts/clock_report.tcl in ``make finish``, f71108e
