@@ -530,7 +530,7 @@ flags are clear.
 Scan
 ----
 
-With ``scan_en`` high every register except the reset synchronizers shifts,
-no memory is accessed and every clock gate is open. Chains 0 to 14 run on
-``compute_clk`` and chain 15 on ``fabric_clk``, with the chain lengths given
-in the plan. Scan chains end on plain registers, never on a synchronizer.
+With ``scan_en`` high every register except the 44 flops of the reset and
+link synchronizers shifts, no memory is accessed and every clock gate is
+open. Chains 0 to 14 run on ``compute_clk`` and chain 15 on ``fabric_clk``,
+with the chain lengths given in the integration notes. Scan chains end on plain registers, never on a synchronizer.
