@@ -28,8 +28,8 @@ set_load 10 [all_outputs]
 set_load 4 [get_ports cap_*]
 
 # Transition limits
-# A port net holds the chip's 10 fF and up to 10 fF of our own wire and pins,
-# which a BUFx2 drives in about 135 ps at SS, so ports are held to 150 ps.
+# A BUFx2 reaches 150 ps at SS into about 25 fF, the chip's 10 fF and up to
+# 15 fF of our own wire and pins, so ports are held to 150 ps.
 # Inside, a third of the compute period keeps every pin inside the tables.
 set_max_transition 240 [current_design]
 set_max_transition 150 [all_inputs]

@@ -173,3 +173,65 @@ and two were already ruled on by the specification.
        command decoder returns to a header (interface, section Resets).
      - Bench run ``resets``: a fabric reset in the middle of COEFFS and in
        the middle of a four-word command, each followed by a header check.
+
+A third review read the plan's sections Port budgets and Power grid after the
+grid was rebuilt for any bump alignment. It raised six cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - State
+     - Fix or rule
+     - Covered by
+   * - 1
+     - At the worst alignment found (25 um east, 12.5 um north) the block
+       reads 2.79% on VDD, which leaves the chip 0.21% of the 3% for its own
+       drop, and alignments between the 12.5 um steps of the sweep may read
+       more.
+     - high, open
+     - None yet. The locked limit of 3% is judged on the block alone, and
+       the plan now states that the chip keeps what the block leaves. A
+       share for each level and a finer sweep near the worst alignment are
+       the next work.
+     - Sign-off ``closing`` (ir) and ``make ir-alignments``, which pass
+       against 3% only.
+   * - 2
+     - The plan did not say which supply the 3% is taken of. At the SS
+       supply of 0.63 V, 19.5 mV would be 3.10%.
+     - medium, stated
+     - The plan states 3% of the 0.7 V nominal supply, as sign-off takes
+       it. The drop at the SS supply was not measured.
+     - none
+   * - 3
+     - The pin row straps of the south-west matrix memory reach no VDD M9
+       strap outside its halo, so a VDD bump beside it cannot feed it
+       sideways, though the plan said the straps let a bump beside a memory
+       feed it.
+     - medium, stated
+     - The plan now gives the rule as built: up to 5 um of reach, the west
+       end joined on one net, and the other net fed down the memory's own
+       M9 straps.
+     - Sign-off ``closing`` (ir), 19.5 mV at the south-east matrix memory.
+   * - 4
+     - A BUFx2 drives 20 fF in about 120 ps at SS, not 135 ps, so the
+       150 ps port limit allows about 15 fF of the block's own load.
+     - low, fixed
+     - The plan and the SDC comments give the corrected derivation; the
+       limit is unchanged.
+     - Sign-off ``closing`` (electrical), worst 102.6 ps.
+   * - 5
+     - The memories' Liberty tables end at 227 ps, below the 240 ps inside
+       limit.
+     - low, stated
+     - The memories' own Liberty limit holds at their pins, and sign-off
+       checks it.
+     - Sign-off ``closing`` (electrical), no pin over.
+   * - 6
+     - The port budget table left out the capture and link ports in
+       ``shift``.
+     - low, fixed
+     - Rows added.
+     - Sign-off ``closing`` (sdc).

@@ -411,13 +411,19 @@ chip balances ``fabric_clk``.
      - chain's clock
      - 3 ns
      - 3 ns
+   * - ``cap_*`` and ``link_*`` in ``shift``
+     - port's clock
+     - 3 ns
+     - 3 ns on the link outputs
 
-A port net holds the chip's 10 fF and up to about 10 fF of the block's own
-wire and pins. A BUFx2 drives 20 fF in about 135 ps at SS, so every port is
-held to a transition of 150 ps, in both modes. Inside the block the limit is
-240 ps, a third of the compute period, which keeps every pin well inside the
-library's tables (320 ps). Both limits stand in the SDC of each mode, and
-the flow repairs to them.
+A port net holds the chip's 10 fF and the block's own wire and pins. A BUFx2
+drives 20 fF in about 120 ps at SS (rising) and reaches 150 ps at about
+25 fF, so every port is held to a transition of 150 ps, in both modes, which
+leaves up to 15 fF for the block's own load on a 10 fF port. Inside the
+block the limit is 240 ps, a third of the compute period, within the cell
+library's tables (320 ps). The memories' own Liberty limit of 227 ps holds
+at their pins. Both SDC limits stand in the SDC of each mode, and the flow
+repairs to them.
 
 Floorplan
 ---------
@@ -477,6 +483,11 @@ alignment of the array over the block is allowed, and the drop must hold at
 the worst one. At some alignments a memory has no bump of one rail over it
 and takes its current sideways on M8 or down its M9 straps.
 
+The 3% limit is taken of the 0.7 V nominal supply (21 mV), with ideal
+supplies at the bumps, and the whole of it is the block's. The chip's own
+drop comes on top, so the chip keeps what the block leaves at the worst
+alignment.
+
 The drop check prices each memory at its own Liberty power plus the
 specification's figure for it (5 mW for a 2048x39 memory, 2 mW for each
 smaller one), about 8.8 and 5.8 mW a memory in all. That is stricter than
@@ -499,11 +510,15 @@ the specification, which assumes 5 and 2 mW in all, and it stands.
      - the other net's rail stacks pass between two straps, so every rail
        keeps its stacks to M9, and current crosses the memories sideways
    * - M8 over the head and tail and matrix memories
-     - a 0.28 um strap on every pin row of its net, running 5 um past the
-       halo into the logic beside the memory, and joined across two
-       memories that abut
+     - a 0.28 um strap on every pin row of its net, running up to 5 um past
+       the halo into the logic beside the memory, and joined across two
+       memories that abut; the west end stops inside an M9 strap of one net
+       (VSS for the lowest memory of a stack, then VDD), which joins that
+       net's pin row straps to the bundles, and the east end stops before an
+       M9 strap
      - joins all of a row's stacks to M9, where bundles would cut most of
-       them, and lets a bump beside the memory feed it sideways
+       them, and lets a bump beside the memory feed one net sideways; the
+       other net reaches the memory down its own M9 straps
    * - Vias
      - single-cut stacks from each rail to M9, a row of cuts at 0.1 um pitch
        from each memory pin row to M9, an array at every M8 and M9 crossing
