@@ -5,9 +5,9 @@ Pumori-DPDA is a flat hard macro in ASAP7 with twelve SRAMs, built with three
 correlator lanes. The chip places one beside each transmit chain. The chain's
 datapath abuts the west edge and drives the capture streams, and the control
 fabric reaches the packet link on the south edge. Each figure below names
-its run and commit as the README's table of targets does, and most come from
-the layout of commit f71108e and the whole sign-off run ``closing`` at commit
-b651a57, which has the same netlist and layout.
+its run and commit as the README's table of targets does. Most come from
+release 1.0, built from a clean checkout of commit e8737d2 by ``make
+signoff`` and judged by the sign-off run ``release``.
 The README gives the state of sign-off.
 
 Outline and pins
@@ -21,14 +21,14 @@ Outline and pins
      - Run, commit
    * - Outline
      - 193.59 x 289.17 um (55,980 um2), origin at the lower-left corner
-     - sign-off ``closing``, b651a57
+     - sign-off ``release``, e8737d2
    * - Core
      - 191.43 x 287.01 um, 1.08 um inside the outline
-     - sign-off ``closing``, b651a57
+     - sign-off ``release``, e8737d2
    * - Placed cells
-     - 92,084 in the final netlist, 66.0% of the core with the twelve
-       memories
-     - scripts/slvt_share.tcl on 6_final.def, f71108e; sign-off ``closing``, b651a57
+     - 92,084 in the final netlist, 66.3% of the core with the taps and
+       the twelve memories
+     - scripts/slvt_share.tcl on 6_final.def, e8737d2; sign-off ``release``, e8737d2
 
 The outline is a whole number of sites (0.054 um) and rows (0.27 um). The
 layout was built and checked in R0 only. Place the block with its origin on a
@@ -41,7 +41,7 @@ from the origin. Each pin is 0.024 um wide and reaches 0.4 um into the block
 from its edge, and neighbours are 0.192 um (four tracks) apart. The north and
 east edges have no pins.
 
-.. list-table:: Signal pins (``make finish``, f71108e)
+.. list-table:: Signal pins (``make finish``, e8737d2)
    :header-rows: 1
 
    * - Edge, layer
@@ -162,7 +162,7 @@ the M9 straps of its grid, 1.6 um wide, from y 1.04 to 288.13 um. VSS and VDD
 alternate every 2.7 um, so each net has a strap every 5.4 um: 37 VSS straps
 from x 1.63 um and 36 VDD straps from x 4.33 um. The block has no ring, and
 its M8 straps are not pins. It draws 130.5 mW on the workload at TT, an estimate
-for the memories (sign-off ``closing``, b651a57).
+for the memories (sign-off ``release``, e8737d2).
 
 The chip's bump map was not given, so the grid is designed and checked
 against the flip-chip array below (the plan, section Power grid). You can
@@ -201,12 +201,12 @@ its drop within what the block leaves at the worst alignment.
      - 2.79% (19.5 mV)
      - 1.41% (9.9 mV)
      - 3% (21 mV)
-     - sign-off ``closing``, b651a57
+     - sign-off ``release``, e8737d2
    * - Block drop, worst of the four half-pitch offsets
      - 2.72% (19.1 mV)
      - 2.66% (18.6 mV)
      - 3% (21 mV)
-     - ``make ir-alignments``, f71108e
+     - ``make ir-alignments``, e8737d2
    * - Left for the chip's drop, 3% less the larger of the rows above
      - 0.21% (1.5 mV)
      - 0.34% (2.4 mV)
@@ -241,32 +241,32 @@ with the memories and clock gates left out, as the port budgets use it.
      - 335.0 ps
      - 198.5 ps
      - 380 ps
-     - scripts/clock_report.tcl in ``make finish``, f71108e
+     - scripts/clock_report.tcl in ``make finish``, e8737d2
    * - Skew
      - 30.7 ps
      - 16.6 ps
      - 60 ps
-     - scripts/clock_report.tcl in ``make finish``, f71108e
+     - scripts/clock_report.tcl in ``make finish``, e8737d2
    * - Register arrivals
      - 304.4 to 335.0 ps
      - 181.9 to 198.5 ps
      - 
-     - scripts/clock_report.tcl in ``make finish``, f71108e
+     - scripts/clock_report.tcl in ``make finish``, e8737d2
    * - Memory clock arrivals (estimate)
      - 314.1 to 334.1 ps
      - 188.2 to 193.2 ps
      - 
-     - scripts/clock_report.tcl in ``make finish``, f71108e
+     - scripts/clock_report.tcl in ``make finish``, e8737d2
    * - Mean register arrival
      - 301.8 ps
      - 178.9 ps
      - 
-     - sign-off ``closing``, b651a57
+     - sign-off ``release``, e8737d2
    * - Port registers, furthest from the mean
      - 10.7 ps
      - 4.6 ps
      - 37.0 ps
-     - sign-off ``closing``, b651a57
+     - sign-off ``release``, e8737d2
 
 The capture ports' 330 ps input delay counts from the mean register arrival,
 so the chip must balance ``compute_clk`` against the datapath that drives
@@ -295,11 +295,11 @@ between them.
    * - Mean register arrival
      - 182.4 ps
      - 108.9 ps
-     - sign-off ``closing``, b651a57
+     - sign-off ``release``, e8737d2
    * - Port registers, furthest from the mean
      - 1.8 ps
      - 2.0 ps
-     - sign-off ``closing``, b651a57
+     - sign-off ``release``, e8737d2
 
 Port timing
 -----------
@@ -384,7 +384,7 @@ or from none.
      - constraints of both modes
    * - Worst transition at SS, against these limits
      - 102.6 ps at ``scan_in[11]``, no pin over either limit
-     - sign-off ``closing``, b651a57
+     - sign-off ``release``, e8737d2
 
 Resets
 ------
@@ -421,7 +421,7 @@ until ``link_in_ready`` is high again. Capture samples are ignored while
 ``compute_rst_n`` is low. The registers (SKIP_FB, SKIP_PD and LAMBDA) are
 cleared only by ``compute_rst_n``, so write them again after it. In the
 four-state simulation no control output is unknown after reset (``make
-xcheck``, b651a57).
+xcheck``, e8737d2).
 
 .. list-table:: A reset of one domain alone
    :header-rows: 1
@@ -458,7 +458,7 @@ Scan
 The block has 16 scan chains. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and each chain stays within one clock domain.
 
-.. list-table:: Scan chains (``make finish`` and ``make scan-shift``, f71108e)
+.. list-table:: Scan chains (``make finish`` and ``make scan-shift``, e8737d2)
    :header-rows: 1
 
    * - Chains
@@ -483,11 +483,11 @@ Hold ``scan_en`` high to shift. In shift mode both clocks run at 10 ns
 clock. With ``scan_en`` high the clock gates are open and no memory is
 accessed. The scan flop has only an inverted output, so each flop takes the
 complement of the one before it, and a chain of odd length returns the
-complement of its input. Of the 16,747 registers (sign-off ``closing``,
-b651a57), the 44 flops of the link and reset synchronizers stay out of the
+complement of its input. Of the 16,747 registers (sign-off ``release``,
+e8737d2), the 44 flops of the link and reset synchronizers stay out of the
 chains. ``make place`` writes the order of each chain, from scan input to
 scan output, to build/dpda/scan_chains.txt. The scan flush through all 16
-chains passes on the routed netlist (``make scan-shift``, f71108e).
+chains passes on the routed netlist (``make scan-shift``, e8737d2).
 
 Hand-off views
 --------------
@@ -495,7 +495,7 @@ Hand-off views
 ``make finish`` writes the merged GDS, and ``make views`` copies it and writes
 the other views from the final layout into build/dpda/views. The LEF and both Liberty
 views are also committed in views/, and sign-off checks that they equal a
-rebuild (sign-off ``closing``, b651a57).
+rebuild (sign-off ``release``, e8737d2).
 
 .. list-table::
    :header-rows: 1
@@ -562,16 +562,16 @@ figures rest on that model and are estimates.
    * - Slack on paths to and from the memories
      - within the sign-off slack, +25.3 ps setup at SS and +6.1 ps hold at
        FF overall
-     - sign-off ``closing``, b651a57
+     - sign-off ``release``, e8737d2
    * - Memory power on the workload
      - 84.3 of 130.5 mW
-     - sign-off ``closing``, b651a57
+     - sign-off ``release``, e8737d2
    * - Static IR drop, which rests on that power
      - 2.79% VDD and 1.41% VSS at the worst alignment found
-     - sign-off ``closing``, b651a57
+     - sign-off ``release``, e8737d2
    * - Memory clock arrivals
      - 314.1 to 334.1 ps at SS, 188.2 to 193.2 ps at FF
-     - scripts/clock_report.tcl in ``make finish``, f71108e
+     - scripts/clock_report.tcl in ``make finish``, e8737d2
    * - Insertion delay at SS and FF
      - 335.0 and 198.5 ps, both set at a register, with the memories within
-     - scripts/clock_report.tcl in ``make finish``, f71108e
+     - scripts/clock_report.tcl in ``make finish``, e8737d2

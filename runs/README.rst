@@ -130,3 +130,15 @@ before the clock tree. A record of each run stands beside this table.
      - 0
      - 92,084
      - 36,247 with macros
+   * - 10-release-1.0
+     - e8737d2
+     - 3
+     - GDS, views and whole sign-off run in a clean checkout (make
+       signoff), then the release run
+     - sign-off +25.3
+     - 0
+     - sign-off +6.1 (FF)
+     - same layout as 08
+     - 0 (sign-off DRC passes)
+     - 92,084
+     - 36,247 with macros
