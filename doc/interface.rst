@@ -6,7 +6,9 @@ configuration registers, arm a capture, start an update and read back the
 coefficients, all as packets of 64-bit words on ``fabric_clk``. The capture
 streams arrive on ``compute_clk`` from the abutting datapath. This document
 gives everything that you see at the ports, fully enough to verify the block
-from it. The algorithm and number formats are in the plan.
+from it. The algorithm and number formats are in the plan. It covers release
+1.0 and release 1.1, which adds read-back of the configuration registers
+(READ select 12), and it says where the two releases differ.
 
 Ports
 -----
@@ -170,7 +172,7 @@ Inbound packets
    * - 0x04
      - READ
      - 0
-     - Memory select in bits 47:40, word address in bits 15:0
+     - Select in bits 47:40, word address in bits 15:0
      - Replies with READ_DATA.
    * - 0x05
      - STATUS
@@ -207,8 +209,8 @@ Outbound packets
      - READ_DATA
      - 2
      - Argument echoes the READ argument. Payload word 0 holds bits 63:0 of
-       the memory word, word 1 holds bits 127:64, with bits beyond the
-       memory's width zero.
+       the word read, word 1 holds bits 127:64, with bits beyond its width
+       zero.
 
 Coefficient i multiplies basis function i = 8b + m, branch b (order 2b + 1)
 delayed by m samples.
@@ -308,7 +310,10 @@ Registers
 Registers sit in the compute domain and are reset by ``compute_rst_n``. A
 capture takes SKIP_FB and SKIP_PD when it is armed, and an update takes LAMBDA
 when it starts, so a WRITE while either runs changes only the next one.
-Registers cannot be read back.
+
+From release 1.1 you can read the registers back with READ select 12, as
+given under Memory read path. Release 1.0 cannot read them back, and it
+returns zero data for select 12 as for any select above 11.
 
 Capture
 -------
@@ -371,12 +376,19 @@ can be queued.
    * - UPDATE
      - no capture is stored
      - NO_CAPTURE
-   * - READ
+   * - READ, any select but 12
      - a capture or an update runs
      - BUSY
+   * - READ, select 12
+     - a capture or an update runs
+     - served (release 1.0 answers BUSY)
    * - READ
      - coefficients are unsent
      - served, after the COEFFS packet
+   * - READ, select 12
+     - WRITEs before and after it in the link
+     - returns each register as the WRITEs before it left it, unchanged by
+       any WRITE after it
    * - WRITE
      - a capture or an update runs
      - taken, used by the next capture or update
@@ -388,10 +400,10 @@ can be queued.
      - ignored
 
 A command with ``LEN`` above zero acts on its header and skips its payload.
-A READ with a select above 11 returns zero data and touches no memory. The
-READ argument, bits 47:0, is echoed in full. A capture or an update counts as
-running until its event packet is queued, so further commands of its kind
-are refused with BUSY until then.
+A READ with a select above 12 returns zero data, and neither it nor a READ
+with select 12 touches a memory. The READ argument, bits 47:0, is echoed in
+full. A capture or an update counts as running until its event packet is
+queued, so further commands of its kind are refused with BUSY until then.
 
 Outbound packets are never interleaved. COEFFS is always followed directly by
 its UPDATE_DONE. Between other packets that wait at the same time the order is
@@ -400,7 +412,8 @@ free, and replies keep the order of their commands.
 Memory read path
 ----------------
 
-READ returns one word of an internal memory. It is meant for test and bring-up.
+READ returns one word of an internal memory or, from release 1.1, one
+configuration register. It is meant for test and bring-up.
 
 .. list-table::
    :header-rows: 1
@@ -440,12 +453,19 @@ READ returns one word of an internal memory. It is meant for test and bring-up.
      - 128
      - 64
      - word 8b + i holds u_b(i) in bits 31:0 and u_b(2041 + i) in bits 63:32
+   * - 12
+     - registers, release 1.1
+     - 3
+     - 32
+     - word 0 holds SKIP_FB in bits 15:0, word 1 SKIP_PD in bits 15:0, word
+       2 LAMBDA in bits 31:0
 
 Stream words hold the sample in bits 31:0 and zero in bits 38:32. A
 correlation word holds the real part in bits 47:0 and the imaginary part in
 bits 95:48, both 48-bit two's complement. The order of correlations is given
 in the plan. Addresses beyond the table read unspecified data, and so does a
-memory before the step that writes it.
+memory before the step that writes it. For select 12 every other bit of the
+128 reads zero, and so does every other word address.
 
 After a successful update matrix bank i mod 4 holds, for row i:
 
@@ -504,8 +524,8 @@ reopens at most 16 ``fabric_clk`` cycles after the later reset rises.
    * - inbound packet
      - words already accepted, and those accepted until the link closes, are
        lost, and the rest of the packet is dropped when it arrives
-     - lost, and the block expects a header once the link reopens. Words
-       of a cut WRITE that had already crossed have been written, so send
+     - lost, and the block expects a header once the link reopens. A cut
+       WRITE leaves part of its payload written, as given below, so send
        the whole WRITE again
    * - outbound packet
      - the word on the port, and those that reach it until the link closes,
@@ -526,6 +546,34 @@ reopens.
 A compute reset leaves the memories as they were, so READ returns the
 stored words afterwards, but the capture-stored and coefficients-valid
 flags are clear.
+
+A WRITE cut by ``fabric_rst_n`` leaves the first k of its payload words
+written, for some k, because the words are written in order. Let edge r be
+the first rising edge of ``fabric_clk`` at which ``fabric_rst_n`` is low,
+and say that a word was accepted at edge a when ``link_in_valid`` and
+``link_in_ready`` were both high at that edge. Edge r - 1 is the last edge
+at which a word can be accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Payload word accepted at
+     - Written
+   * - edge r - 4 or earlier
+     - yes, unless a command ahead of it may still be held
+   * - edge r - 3 or r - 2
+     - either
+   * - edge r - 1
+     - no
+
+The words behind a held command (section Requests that meet) wait with it.
+A command that gets a reply (STATUS, READ, an unknown opcode, or a CAPTURE
+or UPDATE refused with BUSY or NO_CAPTURE) may still have been held if its
+reply header had not been on ``link_out`` (``link_out_valid`` high) at a
+``fabric_clk`` edge before edge r. The WRITE behind it can then be written
+up to any point, from none of its words to the last one accepted at edge
+r - 2. Replies keep the order of their commands, so only the last command
+ahead of the WRITE that gets a reply needs checking.
 
 Scan
 ----

@@ -354,6 +354,37 @@ The link reopens after the release synchronizer, two edges to carry the
 compute flag across, one for the fabric flag and one for ``link_in_ready``,
 within seven ``fabric_clk`` cycles of the later release.
 
+A fabric reset cuts an inbound WRITE at a point that depends on the phase of
+the clocks, and the interface document bounds it by fabric edges, counted
+back from edge r, the first at which ``fabric_rst_n`` is low (section
+Resets). A word accepted at fabric edge a enters the inbound FIFO at edge
+a + 1, unless the fabric reset, which asserts at once, blocks the write. A
+word accepted at edge r - 1 therefore never enters it. The compute side sees
+the new write pointer through two flops, loads the word into the FIFO's
+output register on the next edge and writes it to its register on the edge
+after that, the fourth compute edge after the word entered. It sees the pin
+through its own two flops and closes after the second compute edge after
+the fall. A word is written when the second compute edge after it entered
+comes before the fall, which holds at every phase when the fall comes more
+than two compute periods (1.48 ns) later, and at none when it comes within
+one (0.74 ns).
+
+A word accepted at edge r - 2 enters up to 2 ns before the fall, so it can
+go either way. A word accepted at edge r - 3 enters 2 to 4 ns before it. That
+leaves 0.52 ns over two compute periods, less than the 600 ps that the
+crossing bound allows the pointer, so the interface counts this word as
+either way too. A word accepted at edge r - 4 enters more than 4 ns before
+the fall. That is 1.78 ns more than three compute periods, which allow a
+synchronizer one late cycle, and it covers the crossing bound and the
+insertion delay of ``fabric_clk``.
+
+A command that waits for its reply keeps the words behind it in the FIFO.
+Once it is decoded, its reply header needs at least two compute cycles and
+three fabric cycles (7.48 ns) to reach ``link_out``, while the at most eight
+words queued behind it are written within eight compute cycles (5.93 ns). A
+reply header seen on ``link_out`` before the fall therefore shows that the
+command no longer held the words behind it.
+
 Apart from those synchronizers all logic uses a synchronous reset, because
 ASAP7 scan flops have no asynchronous reset. Clock gates are the kit's ICG
 behind a wrapper, with the test enable on ``scan_en`` and the synchronized
