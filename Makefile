@@ -156,6 +156,7 @@ signoff: finish views xcheck unit-link rules scan-shift floorplan-check
 	tclsh scripts/slvt_share.tcl $(RESULTS)/6_final.def
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
 	$(MAKE) ir-alignments
+	$(MAKE) eco-signoff
 
 # Power and drop at the other alignments of the bump array
 # The whole run judges the alignment that signoff/dpda.toml names; these judge the rest.
@@ -183,13 +184,16 @@ unit-link:
 # What CI runs
 # The function checks run beside the flow, which takes eight threads at full size through
 # detailed routing, with the early check and the floorplan and scan check on the placed
-# design, and equivalence of the routed netlist at the end. The layout checks of sign-off,
-# the scan flush and the unit and four-state benches run in make signoff.
+# design, and equivalence of the routed netlist at the end. The ECO follows each part: its
+# function checks on the patched design, and its stage on the routed layout with equivalence
+# of its netlist. The layout checks of sign-off, the scan flush and the unit and four-state
+# benches run in make signoff.
 CI_FLOW_CORES    := 8
 CI_FUNCTION_JOBS ?= $(shell jobs=$$(( $$(nproc) - $(CI_FLOW_CORES) )); echo $$(( jobs < 2 ? 2 : (jobs > 6 ? 6 : jobs) )))
 
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) eco-src
 	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
@@ -199,6 +203,8 @@ ci-function:
 	  > $(SIGNOFF_OUT)/ci-function.log 2>&1 || { tail -n 40 $(SIGNOFF_OUT)/ci-function.log; exit 1; }
 	tail -n 12 $(SIGNOFF_OUT)/ci-function.log
 	@date +"ci: function checks end %T"
+	$(MAKE) eco-ci-function
+	@date +"ci: ECO function checks end %T"
 
 ci-flow:
 	@date +"ci: flow start %T"
@@ -210,6 +216,12 @@ ci-flow:
 	@date +"ci: routed %T"
 	$(MAKE) equivalence-route NUM_CORES=$(CI_FLOW_CORES)
 	@date +"ci: equivalence end %T"
+	$(MAKE) eco-route NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: ECO routed %T"
+	$(MAKE) eco-equivalence-route NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: ECO equivalence end %T"
 
 clean:
-	rm -rf $(RESULTS)
+	rm -rf $(RESULTS) $(ECO)
+
+include eco/eco.mk
