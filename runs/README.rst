@@ -142,3 +142,15 @@ before the clock tree. A record of each run stands beside this table.
      - 0 (sign-off DRC passes)
      - 92,084
      - 36,247 with macros
+   * - 11-mutant-draws
+     - this change
+     - 3
+     - RTL bench, coverage and the mutant check at four draws (RTL and layout
+       unchanged)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - same netlist as 10
+     - same layout as 10

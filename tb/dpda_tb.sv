@@ -15,6 +15,10 @@ module dpda_tb;
   // Correlation passes at three lanes
   localparam int PASS_COUNT = 53;
 
+  // Outbound words that the held link takes before the engine stalls: the
+  // port word, the FIFO's eight words and its output word, and the engine's own
+  localparam int HELD_REPLIES = 11;
+
   // Sample tags of the numbered capture streams
   localparam logic [15:0] FEEDBACK_TAG = 16'hFB00;
   localparam logic [15:0] OUTPUT_TAG = 16'hD000;
@@ -511,6 +515,43 @@ module dpda_tb;
     probe_across_reset(1, 1, offset, $sformatf("both resets %0.2f ns into a READ", offset));
   endtask
 
+  // Hold the outbound link and queue STATUS replies until the engine stalls, so
+  // that events wait in their slots while commands without a reply are taken
+  task automatic fill_held_link(logic [7:0] flags, string label, int count = HELD_REPLIES);
+    host.link.out_credit = 0;
+    host.link.out_hold = 1;
+    for (int n = 0; n < count; n++)
+      host.status($sformatf("%s: STATUS %0d", label, n), 1, flags);
+    host.fabric_cycles(60);
+  endtask
+
+  // Send a command right behind more replies than the held link can take, so
+  // that it is decoded while the reply slot is full
+  task automatic behind_held_replies(logic [7:0] opcode, logic [7:0] event_code, logic [7:0] flags, string label);
+    fill_held_link(flags, label, HELD_REPLIES + 4);
+    host.send_command(opcode);
+    host.expect_status_reply(event_code, label);
+    host.fabric_cycles(200);
+    host.link.out_hold = 0;
+    host.check_replies();
+    host.check_quiet(label);
+  endtask
+
+  // Two captures completed while the held link keeps the first CAPTURE_DONE unsent
+  task automatic captures_behind_held_link();
+    fill_held_link(8'h00, "captures behind the held link");
+    for (int n = 0; n < 2; n++) begin
+      host.capture(0, 1, 0);
+      host.wait_streams_idle();
+      host.compute_cycles(20);
+    end
+    host.link.out_hold = 0;
+    host.check_replies();
+    host.expect_capture_done(4000, "first CAPTURE_DONE behind the held link");
+    host.expect_capture_done(4000, "second CAPTURE_DONE behind the held link");
+    host.check_quiet("captures behind the held link");
+  endtask
+
   // Refusals, bad commands, pivot errors and a held outbound link
   task automatic test_errors();
     realtime     accepted;
@@ -518,6 +559,7 @@ module dpda_tb;
     logic [31:0] late_config[0:2];
     int          waited;
     int          taken_before;
+    int          columns[$];
 
     host.seed(seed_value);
     host.power_on(0.7);
@@ -551,11 +593,13 @@ module dpda_tb;
     host.link.send(words);
     host.check_replies();
     host.check_quiet("idle commands");
+    behind_held_replies(host.OP_UPDATE, host.EV_NO_CAPTURE, 8'h00, "UPDATE with no capture behind held replies");
 
     // Full-scale capture under stalls, with refusals while it runs
     $readmemh("tests/cases/late_pivot/config.hex", late_config);
     host.load_case("full_scale");
     host.write_case_registers();
+    captures_behind_held_link();
     host.link.in_gap_pct = 30;
     host.link.out_stall_pct = 30;
     host.capture(25, 1, 0);
@@ -587,6 +631,8 @@ module dpda_tb;
     host.link.send(words);
     host.expect_status_reply(host.EV_BAD_COMMAND, "opcode 0xC3 during update");
     host.check_replies();
+    behind_held_replies(host.OP_UPDATE, host.EV_BUSY, host.FLAG_CAPTURE_STORED | host.FLAG_UPDATE_RUNNING,
+                        "UPDATE during update behind held replies");
 
     // Case 3: CAPTURE in correlation pass 5 and late in the update, with both streams valid
     if (!host.feedback.junk || !host.output_stream.junk)
@@ -636,18 +682,37 @@ module dpda_tb;
     host.capture(25);
     host.read_streams(16);
     host.check_replies();
-    host.update_pivot_error();
-    host.status("after late pivot error", 1, host.FLAG_CAPTURE_STORED);
-    host.read_coefficients(host.previous_coef, "after late pivot error");
-    host.check_replies();
+    columns.push_back(host.pivot_column());
 
-    // Zero pivot
+    // Keep its PIVOT_ERROR unsent behind the held link while a zero pivot is captured and solved
+    fill_held_link(host.FLAG_CAPTURE_STORED | host.FLAG_COEFFS_VALID, "pivot errors behind the held link");
+    host.start_update(accepted);
+    host.compute_cycles(host.UPDATE_BOUND);
     host.load_case("zero_pivot");
     host.write_case_registers();
-    host.capture(25);
-    host.update_pivot_error();
-    host.status("after zero pivot error", 1, host.FLAG_CAPTURE_STORED);
-    host.read_coefficients(host.previous_coef, "after zero pivot error");
+    host.capture(25, 1, 0);
+    host.wait_streams_idle();
+    host.compute_cycles(20);
+    host.start_update(accepted);
+    host.compute_cycles(host.UPDATE_BOUND);
+    columns.push_back(host.pivot_column());
+    host.link.out_hold = 0;
+    host.check_replies();
+
+    // Both PIVOT_ERRORs in update order, with CAPTURE_DONE anywhere among them
+    for (int n = 0; n < 3; n++) begin
+      waited = 0;
+      while (host.link.events.size() == 0 && waited < 4000) begin
+        host.fabric_cycles(1);
+        waited++;
+      end
+      if (host.link.events.size() > 0 && host.is_status(host.link.events[0], host.EV_CAPTURE_DONE))
+        host.expect_capture_done(10, "CAPTURE_DONE behind the held link");
+      else if (columns.size() > 0)
+        host.finish_pivot_error(columns.pop_front());
+    end
+    host.status("after pivot errors", 1, host.FLAG_CAPTURE_STORED);
+    host.read_coefficients(host.previous_coef, "after pivot errors");
     host.check_replies();
   endtask
 

@@ -27,6 +27,11 @@ module dpda_tb_host #(
   localparam int  MEASURE_SLACK = 100;
   localparam int  FAIL_PRINT_LIMIT = 200;
 
+  // Update length of the schedule built at three lanes. The issue order does
+  // not depend on the data, so every successful update takes exactly this long.
+  localparam int  BUILT_LANES = 3;
+  localparam int  BUILT_UPDATE_CYCLES = 119214;
+
   // Opcodes and status events
   localparam logic [7:0] OP_WRITE = 8'h01;
   localparam logic [7:0] OP_CAPTURE = 8'h02;
@@ -536,6 +541,8 @@ module dpda_tb_host #(
       fail($sformatf("update took %0d cycles, bound %0d", cycles, UPDATE_BOUND));
     if (cycles > measured + 2 || measured - cycles > MEASURE_SLACK)
       fail($sformatf("update cycle count %0d does not match %0d measured from UPDATE to COEFFS", cycles, measured));
+    if (LANES == BUILT_LANES && cycles != BUILT_UPDATE_CYCLES)
+      fail($sformatf("update took %0d cycles, the built schedule takes %0d", cycles, BUILT_UPDATE_CYCLES));
     check_event_flags(packet, FLAG_CAPTURE_STORED | FLAG_COEFFS_VALID | FLAG_COEFFS_UNSENT, "UPDATE_DONE");
     coeffs_valid = 1;
     note($sformatf("update of %s: %0d cycles (measured %0d, bound %0d)", case_name, cycles, measured, UPDATE_BOUND));
@@ -555,16 +562,16 @@ module dpda_tb_host #(
     finish_update_success(accepted, print_figure);
   endtask
 
-  task automatic update_pivot_error();
-    realtime       accepted;
-    dpda_tb_packet packet;
-    int            column;
-    int            cycles;
-
-    column = expect_status[0][15:8];
+  function automatic int pivot_column();
     if (expect_status[0][7:0] != 8'h01)
       fail("case is not a pivot-error case");
-    start_update(accepted);
+    return expect_status[0][15:8];
+  endfunction
+
+  task automatic finish_pivot_error(int column);
+    dpda_tb_packet packet;
+    int            cycles;
+
     next_event(packet, UPDATE_BOUND * 3 / 2, "PIVOT_ERROR");
     if (packet == null)
       return;
@@ -578,7 +585,7 @@ module dpda_tb_host #(
     if (cycles == 0 || cycles > UPDATE_BOUND)
       fail($sformatf("pivot-error update took %0d cycles", cycles));
     check_event_flags(packet, FLAG_CAPTURE_STORED, "PIVOT_ERROR");
-    note($sformatf("update of %s: PIVOT_ERROR at column %0d after %0d cycles", case_name, packet.head[31:24], cycles));
+    note($sformatf("PIVOT_ERROR at column %0d after %0d cycles", packet.head[31:24], cycles));
   endtask
 
   // Read path checks

@@ -1,20 +1,53 @@
 // Internal design rules
 
-// A gated clock rises only with its own clock
+// A gated clock rises only with its own clock, and only when the gate is open
 module dpda_clock_gate_rules (
     input logic clk,
+    input logic enable,
+    input logic test_enable,
     input logic gated_clk
+);
+
+  int   failures = 0;
+  logic open;
+
+  // Latch the gate's enables while the clock is low, as the cell does
+  always @(clk or enable or test_enable)
+    if (clk === 1'b0)
+      open = enable | test_enable;
+
+  // Report the first few rises only, because a wrong gate fails every cycle
+  always @(posedge gated_clk) begin
+    if (clk !== 1'b1 || open === 1'b0) begin
+      failures++;
+      if (failures <= 3) begin
+        if (clk !== 1'b1)
+          $display("RULE FAIL %m: gated clock rose at %0.3f ns with its clock at %b", $realtime, clk);
+        else
+          $display("RULE FAIL %m: gated clock rose at %0.3f ns with enable and test enable low", $realtime);
+        $error("gated clock out of phase or gate not open");
+      end
+    end
+  end
+
+endmodule
+
+// A reset synchronizer asserts its reset as soon as its pin falls
+module dpda_reset_sync_rules (
+    input logic async_reset_n,
+    input logic reset
 );
 
   int failures = 0;
 
-  // Report the first few rises only, because a wrong gate fails every cycle
-  always @(posedge gated_clk) begin
-    if (clk !== 1'b1) begin
+  // Judge just after the pin falls, clear of a clock edge at the same time
+  always @(negedge async_reset_n) begin
+    #0.001;
+    if (async_reset_n === 1'b0 && reset !== 1'b1) begin
       failures++;
       if (failures <= 3) begin
-        $display("RULE FAIL %m: gated clock rose at %0.3f ns with its clock at %b", $realtime, clk);
-        $error("gated clock out of phase");
+        $display("RULE FAIL %m: reset not asserted at %0.3f ns with the pin low", $realtime);
+        $error("reset not asserted with the pin");
       end
     end
   end
@@ -53,8 +86,15 @@ module dpda_correlator_rules #(
 endmodule
 
 bind dpda_clock_gate dpda_clock_gate_rules clock_gate_rules (
-    .clk      (clk),
-    .gated_clk(gated_clk)
+    .clk        (clk),
+    .enable     (enable),
+    .test_enable(test_enable),
+    .gated_clk  (gated_clk)
+);
+
+bind dpda_reset_sync dpda_reset_sync_rules reset_sync_rules (
+    .async_reset_n(async_reset_n),
+    .reset        (reset)
 );
 
 bind dpda_correlator dpda_correlator_rules #(
