@@ -141,6 +141,8 @@ slvt: $(RESULTS)/1_synth.v
 # signoff is the whole run on the final layout, with the project's own checks.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_JOBS ?= 4
+# --record to renew runs/signoff.csv from the whole runs of make signoff
+SIGNOFF_RECORD ?=
 
 early: $(RESULTS)/3_place.odb
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
@@ -154,7 +156,7 @@ pictures: $(RESULTS)/3_place.odb
 
 signoff: finish views xcheck unit-link rules scan-shift floorplan-check
 	tclsh scripts/slvt_share.tcl $(RESULTS)/6_final.def
-	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS)
+	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(MAKE) ir-alignments
 	$(MAKE) eco-signoff
 

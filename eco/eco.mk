@@ -98,8 +98,8 @@ eco-floorplan-check: $(ECO)/5_route.odb
 eco-slvt: $(ECO)/6_final.gds
 	tclsh scripts/slvt_share.tcl $(ECO)/6_final.def | tee $(ECO)/reports/slvt.txt
 
-eco-signoff: eco-finish eco-views eco-xcheck eco-scan-shift eco-floorplan-check eco-slvt
-	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/dpda_eco
+eco-signoff: eco-finish eco-views eco-equivalence eco-xcheck eco-scan-shift eco-floorplan-check eco-slvt
+	signoff run $(ECO_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dpda_eco
 	$(MAKE) eco-ir-alignments
 
 eco-ir-alignments:

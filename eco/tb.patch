@@ -1,6 +1,6 @@
 --- a/tb/dpda_tb.sv
 +++ b/tb/dpda_tb.sv
-@@ -81,6 +81,17 @@
+@@ -85,6 +85,17 @@
      .link_out_ready (link_out_ready)
    );
  
@@ -18,7 +18,7 @@
    // Clocks
    initial begin
      if (!$value$plusargs("period_ns=%f", compute_period_ns))
-@@ -826,7 +837,7 @@
+@@ -891,7 +902,7 @@
        test_name = "workload";
      #0;
      $display("test %s, compute period %0.4f ns, seed %0d", test_name, compute_period_ns, seed_value);
