@@ -191,13 +191,13 @@ grid was rebuilt for any bump alignment. It raised six cases.
        reads 2.79% on VDD, which leaves the chip 0.21% of the 3% for its own
        drop, and alignments between the 12.5 um steps of the sweep may read
        more.
-     - high, open
-     - None yet. The locked limit of 3% is judged on the block alone, and
-       the plan now states that the chip keeps what the block leaves. A
-       share for each level and a finer sweep near the worst alignment are
-       the next work.
-     - Sign-off ``closing`` (ir) and ``make ir-alignments``, which pass
-       against 3% only.
+     - high, stated
+     - The specification's 3% is this flat block's own limit. Its rule that
+       a hierarchy shares the limit between levels applies to a block built
+       of hardened partitions, and this one has none. The integration notes
+       give how much of the 3% the block uses at the worst alignment found.
+       Alignments between the 12.5 um steps were not judged.
+     - Sign-off ``closing`` (ir) and ``make ir-alignments``.
    * - 2
      - The plan did not say which supply the 3% is taken of. At the SS
        supply of 0.63 V, 19.5 mV would be 3.10%.
@@ -235,3 +235,71 @@ grid was rebuilt for any bump alignment. It raised six cases.
      - low, fixed
      - Rows added.
      - Sign-off ``closing`` (sdc).
+
+Release 1.1 adds read-back of the configuration registers (READ select 12)
+as a functional ECO on the routed layout of release 1.0. Its plan was read
+against the released interface, control unit, link and the rules for an ECO,
+and raised five cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - State
+     - Fix or rule
+     - Covered by
+   * - E1
+     - Read-back needs new flops for the word address. Four flops stitched
+       into the nearest chain take it from 1,064 to 1,068 flops against a
+       shortest of 1,063, a spread above one, and the nearest chain to the
+       control unit can be chain 15, on ``fabric_clk``.
+     - high, closed
+     - Added flops go one to a compute chain of 1,063, never to chain 15 or
+       a synchronizer. The change as built adds none: the register word is
+       loaded into the reply register when the READ is accepted, because no
+       WRITE can reach the registers while the READ waits, so the chains
+       keep their release lengths.
+     - Floorplan and scan check and scan flush on the ECO layout (``make
+       eco-floorplan-check``, ``make eco-scan-shift``).
+   * - E2
+     - Release 1.0's configuration compares views/ with its own rebuild, and
+       the Liberty changes with any added cell, so one committed set of views
+       fails one of the two sign-off configurations.
+     - high, fixed
+     - views/ stays release 1.0's. The ECO's views are committed in
+       eco/views and named in the ECO configuration's ``[[rebuilt]]``.
+     - The rebuilt check of both configurations in ``make signoff``.
+   * - E3
+     - A WRITE word accepted one fabric edge before ``fabric_rst_n`` falls
+       is written or not by the phase of ``compute_clk``, with the same
+       port traffic, so "words that had already crossed" cannot be checked
+       at the ports.
+     - high, fixed
+     - The interface (section Resets) gives the payload prefixes that may be
+       written, by the edge at which each word was accepted against the
+       first edge at which ``fabric_rst_n`` is low, with the case of a held
+       command. The plan derives the edges.
+     - Bench run ``cut_write``: four sweeps of the reset across a fabric
+       cycle in 0.1 ns steps at each word of a WRITE, on the patched RTL and
+       the ECO netlist.
+   * - E4
+     - A capture continues across a fabric reset and can wait for samples
+       indefinitely, so a read-back with the memory READ's BUSY rule is
+       refused in the very case that needs it.
+     - medium, fixed
+     - A READ of select 12 touches no memory and is served at any time.
+       Memory READs keep their BUSY rule.
+     - Bench run ``readback``: READs while a capture is armed, while it
+       runs, during an update and around the cycle their results are
+       queued.
+   * - E5
+     - An ECO script in flow/ would join the inputs of every release stage
+       and rerun them on each edit, and the landed repository holds no
+       tags.
+     - low, fixed
+     - The ECO's scripts, patches, settings and views live in eco/, and its
+       results in build/eco. Releases are named by commit.
+     - ``make signoff`` from a clean checkout, which rebuilds release 1.0
+       with its 6_final.def unchanged.
