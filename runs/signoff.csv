@@ -17,3 +17,21 @@ dpda,synth_cells,81479
 dpda,timed_endpoints,68386
 dpda,update_cycles_over_bound,0.889657
 dpda,wire_length_um,629539
+dpda_eco,bench_lanes,3
+dpda_eco,bench_update_cycles,119214
+dpda_eco,bench_update_end_ns,89933
+dpda_eco,bench_update_start_ns,1627
+dpda_eco,cell_area_um2,14399.5
+dpda_eco,core_area_um2,54942.3
+dpda_eco,die_area_um2,55980.4
+dpda_eco,excepted_endpoints,608
+dpda_eco,exceptions,22
+dpda_eco,hold_slack_ns,0.006078
+dpda_eco,max_delays_ns,0.6
+dpda_eco,period_ns,0.7407
+dpda_eco,power_mw,130.503
+dpda_eco,setup_slack_ns,0.025309
+dpda_eco,synth_cells,81346
+dpda_eco,timed_endpoints,68386
+dpda_eco,update_cycles_over_bound,0.889657
+dpda_eco,wire_length_um,635176
