@@ -8,7 +8,61 @@ fabric reaches the packet link on the south edge. Each figure below names
 its run and commit as the README's table of targets does. Most come from
 release 1.0, built from a clean checkout of commit e8737d2 by ``make
 signoff`` and judged by the sign-off run ``release``.
-The README gives the state of sign-off.
+The README gives the state of sign-off. Release 1.1 (section Release 1.1)
+changes only what that section lists.
+
+Release 1.1
+-----------
+
+Release 1.1 adds read-back of the configuration registers (READ select 12,
+interface section Memory read path). It is release 1.0's layout with a
+functional ECO, built by ``make eco-views`` into build/eco/views from
+commit 8fbb03e. For 1.1 the chip takes that set of views: the merged GDS,
+netlist, SPEF and SDC from build/eco/views, and the LEF and both Liberty
+views committed in eco/views. The views in views/ stay release 1.0's.
+
+Nothing changes at the pins. The outline, pins, pin order, layers and
+blockages are those of release 1.0 (sign-off's frozen check keeps ports,
+pins, pin order, outline, placement and clock tree), and eco/views/dpda.lef
+equals views/dpda.lef. The ECO adds no register, so the scan chains keep
+the lengths and polarities of the table in section Scan, and the chip's test
+patterns need no change. The Liberty views differ in their timing tables,
+because the new logic loads some link and register nets.
+
+.. list-table:: Release 1.1 against release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Release 1.1
+     - Run, commit
+   * - Placed cells
+     - 92,084
+     - 92,274 (250 added, 60 removed, none moved or resized)
+     - sign-off ``dpda_eco`` (frozen), 8fbb03e
+   * - Setup slack at SS, hold slack at FF
+     - +25.3 ps, +6.1 ps
+     - +25.3 ps, +6.1 ps
+     - sign-off ``dpda_eco``, 8fbb03e
+   * - ``compute_clk`` insertion delay at SS and FF
+     - 335.0 ps, 198.5 ps
+     - 335.3 ps, 198.6 ps
+     - scripts/clock_report.tcl in ``make eco-route``, 8fbb03e
+   * - ``compute_clk`` skew at SS and FF
+     - 30.7 ps, 16.6 ps
+     - 30.7 ps, 16.6 ps
+     - scripts/clock_report.tcl in ``make eco-route``, 8fbb03e
+   * - Power on the workload, TT (estimate)
+     - 130.5 mW
+     - 130.5 mW
+     - sign-off ``dpda_eco``, 8fbb03e
+   * - Static drop at the worst alignment found, VDD and VSS (estimate)
+     - 2.79%, 1.41% of the 3%
+     - 2.79%, 1.41% of the 3%
+     - sign-off ``dpda_eco``, 8fbb03e
+
+The other figures of this document, which name release 1.0's runs, hold for
+release 1.1 unless this table gives them again.
 
 Outline and pins
 ----------------
@@ -184,10 +238,11 @@ place that array at any alignment over the block.
    * - Alignment over the block
      - any
 
-The drop is static, with ideal supplies at the bumps. The chip's drop
-between its supply and the bumps adds to it, and the specification shares
-the limit of 3% per rail between the two levels. The chip must therefore keep
-its drop within what the block leaves at the worst alignment.
+The drop is static, with ideal supplies at the bumps. The limit of 3% per
+rail is the specification's figure for this flat block, which holds no
+hardened partition, and it is judged on the block's own drop from the bumps.
+The chip's drop between its supply and the bumps adds to it. The table gives
+how much of the 3% the block uses.
 
 .. list-table:: Static IR drop
    :header-rows: 1
@@ -207,7 +262,7 @@ its drop within what the block leaves at the worst alignment.
      - 2.66% (18.6 mV)
      - 3% (21 mV)
      - ``make ir-alignments``, e8737d2
-   * - Left for the chip's drop, 3% less the larger of the rows above
+   * - 3% less the larger of the rows above
      - 0.21% (1.5 mV)
      - 0.34% (2.4 mV)
      - 

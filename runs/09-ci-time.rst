@@ -73,3 +73,53 @@ The routed DEF equals the one of the signed-off build (5_route.def md5
 7a3ac3fb). The run called ``make ci`` directly, without .ci/run's package
 step, and ran on this machine, not on the CI host, whose core count may
 differ.
+
+Release 1.1
+-----------
+
+From commit b37900f CI also runs the ECO of release 1.1: its function checks
+(``signoff run signoff/dpda_eco.toml --only lock,design,bench,coverage,mutants``)
+after the release's, and its stage on the routed release layout, with
+equivalence of its routed netlist against the patched RTL, after the
+release's flow. Both fit the 30-minute aim, so none of them moved to ``make
+signoff``.
+
+``make ci`` with HOME unset in a fresh clone of commit 8fbb03e, build/
+empty, while ``make signoff`` of another clone ran beside it on the same
+15 cores:
+
+.. code-block:: none
+
+   ci: flow start 00:54:43
+   ci: function checks start 00:54:43
+   ci: placed 00:55:21
+   ci: early and floorplan checks end 00:58:56
+   ci: routed 00:59:45
+   ci: equivalence end 01:00:03
+   ci: function checks end 01:00:20
+   ci: ECO routed 01:00:44
+   eqcheck: PASS, /var/cache/ci11-build/eco/5_route.v equals the RTL
+   ci: ECO equivalence end 01:01:07
+   ci: ECO function checks end 01:06:50
+           Elapsed (wall clock) time (h:mm:ss or m:ss): 12:07.10
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - Whole ``make ci``
+     - 12.1 min
+   * - Release function checks
+     - 5.6 min
+   * - ECO function checks
+     - 6.5 min, after the release's
+   * - Release flow through detailed routing, with its checks and equivalence
+     - 5.3 min
+   * - ECO synthesis, stage through detailed routing, and equivalence
+     - 1.1 min, after the release's flow
+
+The function checks are the longer branch. Both routed DEFs equal those of
+the build that sign-off judged (5_route.def md5 7a3ac3fb for the release and
+ab3cd987 for the ECO). The times were taken under the load of the other run,
+on this machine, not on the CI host.

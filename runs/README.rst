@@ -143,7 +143,7 @@ before the clock tree. A record of each run stands beside this table.
      - 92,084
      - 36,247 with macros
    * - 11-mutant-draws
-     - this change
+     - 47b3b5a
      - 3
      - RTL bench, coverage and the mutant check at four draws (RTL and layout
        unchanged)
@@ -154,3 +154,16 @@ before the clock tree. A record of each run stands beside this table.
      - not run
      - same netlist as 10
      - same layout as 10
+   * - 12-readback-eco
+     - 8fbb03e
+     - 3
+     - ECO of release 1.1 on the routed release layout, GDS, views and
+       whole sign-off run in a clean checkout (make signoff), then the
+       release run
+     - sign-off +25.3
+     - 0
+     - sign-off +6.1 (FF)
+     - none, incremental routing of 538 nets
+     - 0 (sign-off DRC passes)
+     - 92,274
+     - 36,270 with macros
