@@ -159,6 +159,7 @@ signoff: finish views xcheck unit-link rules scan-shift floorplan-check
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(MAKE) ir-alignments
 	$(MAKE) eco-signoff
+	$(MAKE) eco12-signoff
 
 # Power and drop at the other alignments of the bump array
 # The whole run judges the alignment that signoff/dpda.toml names; these judge the rest.
@@ -186,16 +187,16 @@ unit-link:
 # What CI runs
 # The function checks run beside the flow, which takes eight threads at full size through
 # detailed routing, with the early check and the floorplan and scan check on the placed
-# design, and equivalence of the routed netlist at the end. The ECO follows each part: its
-# function checks on the patched design, and its stage on the routed layout with equivalence
-# of its netlist. The layout checks of sign-off, the scan flush and the unit and four-state
-# benches run in make signoff.
+# design, and equivalence of the routed netlist at the end. The ECOs of releases 1.1 and 1.2
+# follow each part in turn: their function checks on the patched design, and their stages on
+# the routed layout with equivalence of their netlists. The layout checks of sign-off, the
+# scan flush and the unit and four-state benches run in make signoff.
 CI_FLOW_CORES    := 8
 CI_FUNCTION_JOBS ?= $(shell jobs=$$(( $$(nproc) - $(CI_FLOW_CORES) )); echo $$(( jobs < 2 ? 2 : (jobs > 6 ? 6 : jobs) )))
 
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) eco-src
+	$(MAKE) eco-src eco12-src
 	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
@@ -207,6 +208,8 @@ ci-function:
 	@date +"ci: function checks end %T"
 	$(MAKE) eco-ci-function
 	@date +"ci: ECO function checks end %T"
+	$(MAKE) eco12-ci-function
+	@date +"ci: 1.2 ECO function checks end %T"
 
 ci-flow:
 	@date +"ci: flow start %T"
@@ -222,8 +225,13 @@ ci-flow:
 	@date +"ci: ECO routed %T"
 	$(MAKE) eco-equivalence-route NUM_CORES=$(CI_FLOW_CORES)
 	@date +"ci: ECO equivalence end %T"
+	$(MAKE) eco12-route NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: 1.2 ECO routed %T"
+	$(MAKE) eco12-equivalence-route NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: 1.2 ECO equivalence end %T"
 
 clean:
-	rm -rf $(RESULTS) $(ECO)
+	rm -rf $(RESULTS) $(ECO) $(ECO12)
 
 include eco/eco.mk
+include eco12/eco12.mk

@@ -303,3 +303,76 @@ and raised five cases.
        results in build/eco. Releases are named by commit.
      - ``make signoff`` from a clean checkout, which rebuilds release 1.0
        with its 6_final.def unchanged.
+
+Release 1.2 keeps every reply and event packet across a fabric reset, as a
+functional ECO on the routed layout of release 1.1. Its plan was read against
+the released interface (sections Resets and Requests that meet), the link,
+its framing and FIFO, the control unit's outbound slots, release 1.1's patch
+and its sign-off configuration, and raised five cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - State
+     - Fix or rule
+     - Covered by
+   * - F1
+     - With ``link_out_ready`` low and a reply on the port, a CAPTURE_DONE
+       pushed behind it moves at once into the FIFO's output register and
+       counts as sent, so a fabric reset loses it. A one-word packet taken
+       at edge r - 1 is recorded on the fabric side up to 2 ns before the
+       compute side sees the link close, so a slot judged when the link
+       closes can be sent twice.
+     - high, fixed
+     - The fabric side counts the packets whose last word the port took, in
+       flops that ``fabric_rst_n`` does not clear, and passes the Gray count
+       back through a two-flop synchronizer. The compute side frees a slot
+       when the count shows its packet and judges the rest once it sees the
+       fabric side closed. The plan (section Clocks, resets and modes)
+       derives why the count is final by then.
+     - Bench run ``resend``: the fabric reset swept across a fabric cycle
+       at each point of outbound traffic, counting every packet lost or sent
+       twice.
+   * - F2
+     - UPDATE_DONE is the last word of COEFFS, so the rule that drops a
+       started COEFFS with its UPDATE_DONE leaves firmware that waits for
+       UPDATE_DONE waiting for ever after a fabric reset.
+     - high, fixed
+     - One rule for every packet, COEFFS and UPDATE_DONE counting as one.
+       The update slot, with coefficients unsent set, is kept until
+       UPDATE_DONE is taken, and UPDATE is refused meanwhile.
+     - Bench run ``resend_update``: an update ends while ``link_out`` is
+       held, then a fabric reset.
+   * - F3
+     - An unknown opcode with five payload words has its header accepted at
+       r - 10 and its last word at r - 1. A rule that dates a command by its
+       last word says it never ran, but BAD_COMMAND arrives.
+     - high, fixed
+     - Every command but WRITE is dated by the edge of its header, and the
+       edges at which a command may still be held behind a reply are
+       derived again (interface, section Packets across a fabric reset).
+     - Bench run ``resend``, which accounts for every command by its
+       header edge.
+   * - F4
+     - A reply is queued behind a held packet, ``fabric_rst_n`` falls,
+       ``compute_rst_n`` falls 8 ns later and both rise together. The fabric
+       rule sends the reply after reopening and the compute rule loses it.
+     - high, fixed
+     - A compute reset decides: one that falls before the link reopens
+       cancels every packet waiting to be sent again. The interface states
+       the edges.
+     - Bench run ``overlap``: ``compute_rst_n`` swept across the fabric
+       reset's close and its reopen, in both orders.
+   * - F5
+     - A READ reply is held on the port, and a STATUS reply and a
+       CAPTURE_DONE are queued behind it. After reopening, the engine's
+       fixed priority sends CAPTURE_DONE first, and the ports cannot show
+       which was queued first.
+     - low, fixed
+     - The interface states the order the ports can show: replies in the
+       order of their commands, COEFFS directly followed by UPDATE_DONE,
+       other packets that wait together in any order.
+     - Bench runs ``resend`` and ``resync``.

@@ -271,7 +271,8 @@ column at which the factorization stopped for PIVOT_ERROR, and zero otherwise.
      - from a successful update until the next UPDATE or compute reset
    * - 4
      - coefficients unsent
-     - while a COEFFS packet is queued or partly sent
+     - while a COEFFS packet is queued or partly sent, and from release 1.2
+       until its UPDATE_DONE has been taken at the port
 
 A STATUS_REPLY or another reply carries the flags as they stand when the
 reply is queued. An event packet carries them as they stand right after its
@@ -359,7 +360,11 @@ Requests that meet
 
 The compute domain takes one command at a time, in arrival order. A command
 that needs a reply is held, and the link behind it stalls, until its reply
-can be queued.
+can be queued. From release 1.2 the block keeps a reply until its last word
+has been taken at the port, so the next reply can be queued only then. With
+``link_out_ready`` held low, the link therefore stalls behind the second
+command that needs a reply, where releases 1.0 and 1.1 took replies until
+the outbound path held eleven words.
 
 .. list-table::
    :header-rows: 1
@@ -530,9 +535,10 @@ reopens at most 16 ``fabric_clk`` cycles after the later reset rises.
    * - outbound packet
      - the word on the port, and those that reach it until the link closes,
        are sent unchanged, the rest of the packet as zero words, then ABORTED
-     - abandoned, the block starts the next packet with a header. A COEFFS
-       packet is dropped with its UPDATE_DONE, and coefficients unsent is
-       cleared
+     - from release 1.2 kept, and sent whole once the link reopens unless
+       every word of it was taken before the reset, as given below. Releases
+       1.0 and 1.1 abandon it and start the next packet with a header, and
+       drop a COEFFS packet with its UPDATE_DONE
    * - registers
      - reset
      - kept
@@ -547,12 +553,81 @@ A compute reset leaves the memories as they were, so READ returns the
 stored words afterwards, but the capture-stored and coefficients-valid
 flags are clear.
 
+Packets across a fabric reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 no outbound packet is lost or sent twice across a fabric
+reset. Let edge r be the first rising edge of ``fabric_clk`` at which
+``fabric_rst_n`` is low. A word is taken at an edge when ``link_out_valid``
+and ``link_out_ready`` are both high at that edge, so edge r - 1 is the last
+edge at which a word can be taken.
+
+* A packet all of whose words were taken at edges before r is not sent
+  again.
+* Every other packet that the block had queued, whether not started or cut,
+  is sent whole, exactly once, after the link reopens. Its words are those it
+  would have had without the reset, flags included.
+
+This holds for every reply (STATUS_REPLY, READ_DATA, BUSY, NO_CAPTURE and
+BAD_COMMAND), for CAPTURE_DONE and PIVOT_ERROR, and for COEFFS with its
+UPDATE_DONE, which count as one packet that ends with UPDATE_DONE. Until
+UPDATE_DONE has been taken, coefficients unsent stays set, the coefficients
+stay in their memories, UPDATE is refused with BUSY and a READ waits. The
+outcome is exact at the ports for every phase of the reset against the
+clocks.
+
+After the link reopens, replies leave in the order of their commands, COEFFS
+is followed directly by its UPDATE_DONE, and other packets that wait at the
+same time leave in any order. Releases 1.0 and 1.1 lose the packets whose
+words had reached the outbound link FIFO.
+
+A command that ran is dated by the edge at which its header was accepted,
+that is, when ``link_in_valid`` and ``link_in_ready`` were both high at that
+edge. Edge r - 1 is the last edge at which a word can be accepted, and a
+command that did not run is lost, so send it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Header accepted at
+     - Command ran
+   * - edge r - 4 or earlier
+     - yes, unless it or a command ahead of it may still have been held
+   * - edge r - 3 or r - 2
+     - either
+   * - edge r - 1
+     - no
+
+A command that gets a reply is held while the reply before it waits, and
+from release 1.2 that reply waits until its last word has been taken. Such a
+command may still have been held at the reset unless its own reply header was
+on ``link_out`` (``link_out_valid`` high) at an edge before r. It was held,
+and did not run, if the last word of the reply before it had not been taken
+at an edge before r. A READ waits in the same way for a COEFFS packet and
+its UPDATE_DONE, so it was held if UPDATE_DONE had not been taken at an edge
+before r. The commands behind a command that may have been held may have run
+up to the last header accepted at edge r - 2, and none of them ran if it was
+held. A command that ran and gets a reply has that reply sent exactly once,
+before the reset or after the link reopens, so from release 1.2 the replies
+tell you which of these commands ran.
+
+Where the two resets overlap, a compute reset decides. Let edge o be the
+first ``fabric_clk`` edge after the fabric reset at which ``link_in_ready``
+is high, the edge at which the link reopens. If ``compute_rst_n`` falls
+before edge o, every packet waiting to be sent again is cancelled, as a
+compute reset cancels a queued packet: none of its words appears, and no
+ABORTED is sent for it. If ``compute_rst_n`` falls at edge o or later, the
+rules for a compute reset alone apply to the packets then being sent or
+waiting. If ``compute_rst_n`` falls first, the rules for a compute reset
+apply to every packet queued then, and a fabric reset that follows may cut
+the zero words and ABORTED short.
+
+Cut WRITE
+~~~~~~~~~
+
 A WRITE cut by ``fabric_rst_n`` leaves the first k of its payload words
-written, for some k, because the words are written in order. Let edge r be
-the first rising edge of ``fabric_clk`` at which ``fabric_rst_n`` is low,
-and say that a word was accepted at edge a when ``link_in_valid`` and
-``link_in_ready`` were both high at that edge. Edge r - 1 is the last edge
-at which a word can be accepted.
+written, for some k, because the words are written in order. Edge r and the
+accepted words are as in the section before.
 
 .. list-table::
    :header-rows: 1
@@ -572,8 +647,10 @@ or UPDATE refused with BUSY or NO_CAPTURE) may still have been held if its
 reply header had not been on ``link_out`` (``link_out_valid`` high) at a
 ``fabric_clk`` edge before edge r. The WRITE behind it can then be written
 up to any point, from none of its words to the last one accepted at edge
-r - 2. Replies keep the order of their commands, so only the last command
-ahead of the WRITE that gets a reply needs checking.
+r - 2. From release 1.2 it is written not at all if the command ahead of it
+was held, as the section before gives. Replies keep the order of their
+commands, so only the last command ahead of the WRITE that gets a reply
+needs checking.
 
 Scan
 ----

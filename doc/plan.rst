@@ -385,6 +385,56 @@ words queued behind it are written within eight compute cycles (5.93 ns). A
 reply header seen on ``link_out`` before the fall therefore shows that the
 command no longer held the words behind it.
 
+From release 1.2 the block keeps every outbound packet until the port has
+taken its last word, so that a fabric reset loses none and repeats none
+(interface, section Resets). Counting words that leave the FIFO would not
+serve, because the FIFO's output register and the framing's port register
+take words before they are on the port. The framing marks the word on the
+port that ends a packet, and the fabric side counts the packets whose last
+word is taken (``link_out_valid`` and ``link_out_ready`` high), in a 2-bit
+Gray count. COEFFS and its UPDATE_DONE count as one packet, because the
+compute side sends and keeps them as one. ``fabric_rst_n`` does not clear the
+count, so a packet taken at edge r - 1 still counts. It is cleared with the
+FIFO's read side while the compute flag reads low, and the compute side
+reads it through a two-flop synchronizer that is cleared with the FIFO's
+write side while the fabric flag reads low.
+
+Each of the three outbound slots (update, capture, reply) takes a ticket when
+the last word of its packet is pushed, the number of packets pushed since the
+link opened. A slot is freed when fewer packets are in flight, by the count,
+than were pushed from its own on. Each slot holds one packet, so at most
+three are in flight and a 2-bit count tells them apart. A packet is pushed
+again from its slot, whole, only after the link has closed and reopened, and
+a slot that was cut or whose packet the count does not show is sent again.
+
+The compute side judges the slots when it sees the fabric flag low, and the
+count is final by then. The count changes last at edge r - 1 and the fabric
+flag falls at edge r, a fabric period (2 ns) later. With the 600 ps bound on
+the count's crossing, the count reaches its synchronizer at least 1.4 ns,
+more than one compute period, ahead of the flag, so the synchronizer holds
+the new count, even after a late cycle, by the edge at which it first shows
+the flag low. The fabric side clears the count only after it has seen the
+compute flag low, which the compute side drops after seeing the pin, and the
+clear needs two more fabric edges and two compute edges to come back, well
+after the judgment.
+
+A command that needs a reply is held until the reply before it has been
+taken, so with ``link_out_ready`` held the link stalls behind the second such
+command. The reply slot frees at least two compute edges after the count
+shows the last word taken, so a command whose previous reply was not taken
+before edge r never ran. The path from a queued reply to ``link_out`` is that
+of releases 1.0 and 1.1, so a reply header seen on ``link_out`` before the
+fall still shows that its command no longer held the words behind it.
+
+A compute reset that overlaps a fabric reset clears the slots. The compute
+side sees the fabric flag rise through two flops, opens on the next edge,
+loads a header on the next and pushes it on the one after, more than four
+compute periods (2.96 ns) after the flag rises. ``link_in_ready`` rises one
+fabric period (2 ns) after the flag, at edge o. A compute reset that falls
+before edge o therefore acts before any packet is pushed again, and the
+packets that waited are lost without ABORTED, as queued packets are at a
+compute reset.
+
 Apart from those synchronizers all logic uses a synchronous reset, because
 ASAP7 scan flops have no asynchronous reset. Clock gates are the kit's ICG
 behind a wrapper, with the test enable on ``scan_en`` and the synchronized
