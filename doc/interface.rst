@@ -364,7 +364,10 @@ can be queued. From release 1.2 the block keeps a reply until its last word
 has been taken at the port, so the next reply can be queued only then. With
 ``link_out_ready`` held low, the link therefore stalls behind the second
 command that needs a reply, where releases 1.0 and 1.1 took replies until
-the outbound path held eleven words.
+the outbound path held eleven words. For the same reason back-to-back READs
+get one reply every nine ``fabric_clk`` cycles with the link taking every
+word, where releases 1.0 and 1.1 give one every three, which fills the link
+(bench run ``resync``, 48 READs).
 
 .. list-table::
    :header-rows: 1
@@ -599,13 +602,25 @@ command that did not run is lost, so send it again.
      - no
 
 A command that gets a reply is held while the reply before it waits, and
-from release 1.2 that reply waits until its last word has been taken. Such a
-command may still have been held at the reset unless its own reply header was
-on ``link_out`` (``link_out_valid`` high) at an edge before r. It was held,
-and did not run, if the last word of the reply before it had not been taken
-at an edge before r. A READ waits in the same way for a COEFFS packet and
-its UPDATE_DONE, so it was held if UPDATE_DONE had not been taken at an edge
-before r. The commands behind a command that may have been held may have run
+from release 1.2 that reply waits until its last word has been taken. A READ
+waits in the same way for a COEFFS packet and its UPDATE_DONE. For such a
+command, by the edge at which the last word of the packet it waits for was
+taken:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Last word of the reply before it, or of UPDATE_DONE for a READ, taken at
+     - Command held at the reset
+   * - edge r - 4 or earlier, or no such packet waiting
+     - no
+   * - edge r - 3, r - 2 or r - 1
+     - either
+   * - not before edge r
+     - yes, and it did not run
+
+A command whose own reply header was on ``link_out`` (``link_out_valid``
+high) at an edge before r was not held either. The commands behind a command that may have been held may have run
 up to the last header accepted at edge r - 2, and none of them ran if it was
 held. A command that ran and gets a reply has that reply sent exactly once,
 before the reset or after the link reopens, so from release 1.2 the replies

@@ -420,11 +420,23 @@ after the judgment.
 
 A command that needs a reply is held until the reply before it has been
 taken, so with ``link_out_ready`` held the link stalls behind the second such
-command. The reply slot frees at least two compute edges after the count
-shows the last word taken, so a command whose previous reply was not taken
-before edge r never ran. The path from a queued reply to ``link_out`` is that
-of releases 1.0 and 1.1, so a reply header seen on ``link_out`` before the
-fall still shows that its command no longer held the words behind it.
+command. A reply slot can free only after the count shows its last word, so
+a command whose previous reply was not taken before edge r never ran. A last
+word taken at edge t reaches the count's synchronizer within 0.6 ns, shows
+at its output two compute edges later, or three after a late cycle, frees
+the slot on the next edge and lets the held command queue its reply on the
+edge after that. That is at most 0.6 ns and five compute periods (4.3 ns)
+after edge t. The compute side stops decoding one compute period after the
+edge at which its own synchronizer first holds the fall, so at least
+0.74 ns after edge r - 1. A command is therefore released in time when
+edge t comes more than 3.56 ns before edge r - 1, which holds from edge
+r - 3 on with 0.44 ns to spare. The interface counts edge r - 3 as either
+way, as for a WRITE word, and gives edge r - 4, which leaves 2.44 ns for the
+insertion delay of ``fabric_clk`` and the crossing. A READ waits for
+UPDATE_DONE through the same count and slot, with the same timing. The path
+from a queued reply to ``link_out`` is that of releases 1.0 and 1.1, so a
+reply header seen on ``link_out`` before the fall still shows that its
+command no longer held the words behind it.
 
 A compute reset that overlaps a fabric reset clears the slots. The compute
 side sees the fabric flag rise through two flops, opens on the next edge,
