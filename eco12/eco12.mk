@@ -112,7 +112,7 @@ eco12-floorplan-check: $(ECO12)/5_route.odb
 eco12-slvt: $(ECO12)/6_final.gds
 	tclsh scripts/slvt_share.tcl $(ECO12)/6_final.def | tee $(ECO12)/reports/slvt.txt
 
-eco12-signoff: eco12-finish eco12-views eco12-equivalence eco12-xcheck eco12-scan-shift eco12-floorplan-check eco12-slvt
+eco12-signoff: eco-finish eco12-finish eco12-views eco12-equivalence eco12-xcheck eco12-scan-shift eco12-floorplan-check eco12-slvt
 	signoff run $(ECO12_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dpda_eco12
 	$(MAKE) eco12-ir-alignments
 
