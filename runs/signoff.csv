@@ -35,3 +35,21 @@ dpda_eco,synth_cells,81346
 dpda_eco,timed_endpoints,68386
 dpda_eco,update_cycles_over_bound,0.889657
 dpda_eco,wire_length_um,635176
+dpda_eco12,bench_lanes,3
+dpda_eco12,bench_update_cycles,119214
+dpda_eco12,bench_update_end_ns,89933
+dpda_eco12,bench_update_start_ns,1627
+dpda_eco12,cell_area_um2,14415.1
+dpda_eco12,core_area_um2,54942.3
+dpda_eco12,die_area_um2,55980.4
+dpda_eco12,excepted_endpoints,616
+dpda_eco12,exceptions,26
+dpda_eco12,hold_slack_ns,0.006078
+dpda_eco12,max_delays_ns,0.6
+dpda_eco12,period_ns,0.7407
+dpda_eco12,power_mw,129.417
+dpda_eco12,setup_slack_ns,0.025309
+dpda_eco12,synth_cells,81286
+dpda_eco12,timed_endpoints,68454
+dpda_eco12,update_cycles_over_bound,0.889657
+dpda_eco12,wire_length_um,636821
