@@ -8,8 +8,8 @@ fabric reaches the packet link on the south edge. Each figure below names
 its run and commit as the README's table of targets does. Most come from
 release 1.0, built from a clean checkout of commit e8737d2 by ``make
 signoff`` and judged by the sign-off run ``release``.
-The README gives the state of sign-off. Release 1.1 (section Release 1.1)
-changes only what that section lists.
+The README gives the state of sign-off. Releases 1.1 and 1.2 (sections
+Release 1.1 and Release 1.2) change only what those sections list.
 
 Release 1.1
 -----------
@@ -63,6 +63,97 @@ because the new logic loads some link and register nets.
 
 The other figures of this document, which name release 1.0's runs, hold for
 release 1.1 unless this table gives them again.
+
+Release 1.2
+-----------
+
+Release 1.2 keeps every reply and event packet across a fabric reset: a
+packet whose words were not all taken at the port before ``fabric_rst_n``
+fell is sent again whole once the link reopens, and none is sent twice
+(interface, section Packets across a fabric reset). It is release 1.1's
+layout with a second functional ECO, built by ``make eco12-views`` into
+build/eco12/views. For 1.2 the chip takes that set of views: the merged GDS,
+netlist, SPEF and SDC from build/eco12/views, and the LEF and both Liberty
+views committed in eco12/views. The views of releases 1.0 and 1.1 stay in
+views/ and eco/views.
+
+Nothing changes at the pins. The outline, pins, pin order, layers and
+blockages are those of releases 1.0 and 1.1 (sign-off's frozen check keeps
+ports, pins, pin order, outline, placement and clock tree against release
+1.1's final layout), and eco12/views/dpda.lef equals views/dpda.lef. The
+Liberty views differ in their timing tables and cell area.
+
+The ECO adds 15 scan flops and a two-flop synchronizer of 2 bits, so the
+chip's test patterns must change. The chains of release 1.2 are:
+
+.. list-table:: Scan chains of release 1.2 (``make eco12-floorplan-check``)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - ``scan_out`` gives
+   * - 0 to 4, 7 to 14
+     - ``compute_clk``
+     - 1,064
+     - what entered
+   * - 5, 6
+     - ``compute_clk``
+     - 1,065
+     - the complement of what entered
+   * - 15
+     - ``fabric_clk``
+     - 756
+     - what entered
+
+The 48 flops of the link and reset synchronizers, 4 more than in releases
+1.0 and 1.1, stay out of the chains. make eco12-route writes the order of
+each chain to build/eco12/scan_chains.txt, and the scan flush through all 16
+chains passes on the final netlist (``make eco12-scan-shift``).
+
+Two changes reach firmware. A reply is now kept until its last word has been
+taken, so back-to-back READs get one reply every nine ``fabric_clk``
+cycles, and with ``link_out_ready`` held the link stalls behind the second
+command that needs a reply (interface, section Requests that meet). After a
+fabric reset, resynchronize as follows once ``link_in_ready`` is high again:
+
+#. Send a READ of select 12 whose argument carries a tag of your own in bits
+   39:16.
+#. Take the replies and events that arrive. Every reply ahead of the
+   READ_DATA that echoes your tag answers a command sent before the reset,
+   in the order of those commands. Events (CAPTURE_DONE, COEFFS with its
+   UPDATE_DONE, PIVOT_ERROR) can come before or after it, each whole and
+   once.
+#. Every reply after that READ_DATA answers a command sent after it. A
+   command sent before the reset whose reply did not come did not run, so
+   send it again, and send a cut WRITE again in full.
+
+A STATUS would serve as the marker too, but a STATUS_REPLY carries no tag,
+so it cannot be told from the reply to a STATUS sent before the reset. The
+bench run ``resync`` follows this procedure in 40 rounds of random traffic.
+
+.. list-table:: Release 1.2 against release 1.1
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+     - Run, commit
+   * - Placed cells
+     - 92,274
+     - 92,390 (123 added, 7 removed, none moved or resized)
+     - sign-off ``dpda_eco12`` (frozen), 7837172
+   * - ``compute_clk`` insertion delay at SS and FF
+     - 335.3 ps, 198.6 ps
+     - 335.4 ps, 198.7 ps
+     - scripts/clock_report.tcl in ``make eco12-route``, 7837172
+   * - ``compute_clk`` skew at SS and FF
+     - 30.7 ps, 16.6 ps
+     - 30.8 ps, 16.6 ps
+     - scripts/clock_report.tcl in ``make eco12-route``, 7837172
+
+The other figures of release 1.1 hold for release 1.2 unless this table
+gives them again.
 
 Outline and pins
 ----------------

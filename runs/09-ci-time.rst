@@ -123,3 +123,40 @@ The function checks are the longer branch. Both routed DEFs equal those of
 the build that sign-off judged (5_route.def md5 7a3ac3fb for the release and
 ab3cd987 for the ECO). The times were taken under the load of the other run,
 on this machine, not on the CI host.
+
+Release 1.2
+-----------
+
+Release 1.2 adds its function checks after release 1.1's, and its stage and
+the equivalence of its routed netlist after release 1.1's in the flow
+branch. ``.ci/run`` with HOME unset, in a fresh clone with the working tree
+of commit fb0e35c and the testbench patch of that time, pinned to eight CPUs
+with the function checks at six jobs, passed in 22.5 minutes (07:25:38 to
+07:48:08), under the load of two whole sign-off runs of other clones:
+
+.. code-block:: none
+
+   ci: early and floorplan checks end 07:30:51
+   ci: equivalence end 07:31:22
+   ci: ECO equivalence end 07:31:55
+   ci: 1.2 ECO routed 07:32:25
+   ci: function checks end 07:32:52
+   ci: 1.2 ECO equivalence end 07:32:55
+   ci: ECO function checks end 07:39:55
+   ci: 1.2 ECO function checks end 07:48:08
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - Whole ``.ci/run``
+     - 22.5 min
+   * - Release, release 1.1 and release 1.2 function checks, one after another
+     - 7.2, 7.0 and 8.2 min
+   * - Flow branch, with both ECO stages and their equivalence
+     - 7.3 min
+
+The whole stays under the aim of about 30 minutes, so the release 1.2 checks
+run in CI. The testbench patch changed after that run (commits c326df9 and
+later), and its bench entries were not timed again in CI.

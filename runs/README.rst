@@ -167,3 +167,16 @@ before the clock tree. A record of each run stands beside this table.
      - 0 (sign-off DRC passes)
      - 92,274
      - 36,270 with macros
+   * - 13-fabric-reset-eco
+     - 7837172
+     - 3
+     - ECO of release 1.2 on release 1.1's routed layout, GDS, views and
+       whole sign-off run in a clean checkout (make eco12-signoff), then
+       the release run
+     - sign-off +25.3
+     - 0
+     - sign-off +6.1 (FF)
+     - none, incremental routing of 261 nets
+     - 0 (sign-off DRC passes)
+     - 92,390
+     - 36,286 with macros (cells and memories)
