@@ -235,3 +235,4 @@ clean:
 
 include eco/eco.mk
 include eco12/eco12.mk
+include dpda8/dpda8.mk

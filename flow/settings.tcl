@@ -220,3 +220,12 @@ proc is_synchronizer_name {name} {
   }
   return 0
 }
+
+# Settings of a derivative
+# A derivative built by these scripts names a file of its own settings in LAYOUT_SETTINGS,
+# which is read last and overrides the values above.
+set layout_settings [setting_from_env LAYOUT_SETTINGS ""]
+if {$layout_settings ne ""} {
+  puts "settings: reading $layout_settings"
+  source $layout_settings
+}

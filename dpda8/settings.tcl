@@ -1,0 +1,10 @@
+# Layout settings of the eight-lane derivative
+# Read after flow/settings.tcl, whose values stand unless set here.
+
+# Outline
+# Release 1.0's rule at the derivative's own synthesis: core = (cells + macros + taps) / 0.62,
+# portrait at 1.5, width a whole number of sites and height a whole number of rows, with the
+# same 1.08 um margin to the die edge. The run record Eight-lane derivative: trial and outline
+# derives the figures.
+set core_width 199.908
+set core_height 299.700
