@@ -1,6 +1,6 @@
 --- a/tb/dpda_tb.sv
 +++ b/tb/dpda_tb.sv
-@@ -85,6 +85,17 @@
+@@ -89,6 +89,17 @@
      .link_out_ready (link_out_ready)
    );
  
@@ -18,12 +18,12 @@
    // Clocks
    initial begin
      if (!$value$plusargs("period_ns=%f", compute_period_ns))
-@@ -891,7 +902,7 @@
+@@ -1017,7 +1028,7 @@
        test_name = "workload";
      #0;
      $display("test %s, compute period %0.4f ns, seed %0d", test_name, compute_period_ns, seed_value);
--    if (!(test_name inside {"workload", "resets", "errors", "random", "rounding", "pairing"})) begin
-+    if (!(test_name inside {"workload", "resets", "errors", "random", "rounding", "pairing", "readback", "cut_write"})) begin
+-    if (!(test_name inside {"workload", "resets", "errors", "random", "rounding", "pairing", "shift"})) begin
++    if (!(test_name inside {"workload", "resets", "errors", "random", "rounding", "pairing", "shift", "readback", "cut_write"})) begin
        host.fail($sformatf("unknown test %s", test_name));
        finish_run();
      end

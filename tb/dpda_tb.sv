@@ -19,6 +19,10 @@ module dpda_tb;
   // port word, the FIFO's eight words and its output word, and the engine's own
   localparam int HELD_REPLIES = 11;
 
+  // Compute cycles of scan shift in the shift run: the basis step, its head and
+  // tail copies and the first correlation pass all fall inside
+  localparam int SHIFT_CYCLES = 6000;
+
   // Sample tags of the numbered capture streams
   localparam logic [15:0] FEEDBACK_TAG = 16'hFB00;
   localparam logic [15:0] OUTPUT_TAG = 16'hD000;
@@ -843,6 +847,61 @@ module dpda_tb;
     pairing_sweep(-1, 1, 0, 6);
     host.status("after the pairing captures", 1, host.FLAG_CAPTURE_STORED);
     host.check_replies();
+
+    // Completion waits for the last sample of each stream
+    last_sample_late(1, "feedback");
+    last_sample_late(0, "predistorter");
+  endtask
+
+  // Hold back one stream's last sample until the other stream has long completed
+  task automatic last_sample_late(bit feedback_last, string label);
+    realtime accepted;
+    int      fb_count;
+    int      pd_count;
+
+    host.feedback.pattern_period = 0;
+    host.output_stream.pattern_period = 0;
+    host.feedback.junk = 0;
+    host.output_stream.junk = 0;
+    host.feedback.gap_pct = 0;
+    host.output_stream.gap_pct = 0;
+    host.load_case("pa_second");
+    host.write_case_registers();
+    host.compute_cycles(60);
+    host.send_command(host.OP_CAPTURE);
+    host.wait_sent(accepted);
+    host.wait_until(accepted + host.CAPTURE_GUARD_NS);
+
+    // Send all but the last sample of one stream
+    fb_count = host.skip_fb + (feedback_last ? 2047 : 2048);
+    pd_count = host.skip_pd + (feedback_last ? 2048 : 2047);
+    host.feedback.started = 0;
+    host.output_stream.follow = 1;
+    for (int n = 0; n < fb_count; n++)
+      host.feedback.samples.push_back(host.fb_samples[n]);
+    for (int n = 0; n < pd_count; n++)
+      host.output_stream.samples.push_back(host.pd_samples[n]);
+    host.wait_streams_idle();
+    host.compute_cycles(300);
+    if (host.link.events.size() > 0)
+      host.fail($sformatf("%s sample 2047 held back: %h came before it", label, host.link.events[0].head));
+    host.status($sformatf("%s sample 2047 held back", label), 1, host.FLAG_CAPTURE_RUNNING);
+    host.check_replies();
+
+    // Send the last sample, then read both ends back
+    if (feedback_last)
+      host.feedback.samples.push_back(host.fb_samples[fb_count]);
+    else
+      host.output_stream.samples.push_back(host.pd_samples[pd_count]);
+    host.expect_capture_done(400, $sformatf("CAPTURE_DONE after the last %s sample", label));
+    for (int address = 2046; address < 2048; address++) begin
+      host.read_word(host.SEL_FEEDBACK, address, host.stream_word(host.fb_samples[host.skip_fb + address]), 1,
+                     $sformatf("%s sample late: feedback %0d", label, address));
+      host.read_word(host.SEL_OUTPUT, address, host.stream_word(host.pd_samples[host.skip_pd + address]), 1,
+                     $sformatf("%s sample late: output %0d", label, address));
+    end
+    host.check_replies();
+    host.check_quiet($sformatf("%s sample late", label));
   endtask
 
   // Long skips and feedback on the rounding ties, under stream gaps
@@ -883,6 +942,73 @@ module dpda_tb;
     host.check_replies();
   endtask
 
+  // Scan shift across the start of an update, then both resets
+  // With scan_en high no memory is accessed, so every memory keeps the words it
+  // held. The run is for the RTL with the rules bound: a netlist shifts its
+  // registers, which can leave a memory request in the first cycle after the shift.
+  task automatic test_shift();
+    realtime accepted;
+
+    host.seed(seed_value);
+    host.power_on(host.random_below(2000) / 1000.0);
+    host.feedback.junk = 1;
+    host.output_stream.junk = 1;
+    host.load_case("pa_nominal");
+    host.write_case_registers();
+    host.capture();
+    host.update_success();
+
+    // Store the second case's capture and start its update
+    host.load_case("pa_second");
+    host.write_case_registers();
+    host.capture();
+    host.link.out_credit = 0;
+    host.link.out_hold = 1;
+    host.start_update(accepted);
+
+    // Shift with random scan data, and reset both domains before leaving shift
+    host.note($sformatf("scan shift for %0d compute cycles", SHIFT_CYCLES));
+    scan_en = 1;
+    for (int n = 0; n < SHIFT_CYCLES; n++) begin
+      @(posedge compute_clk);
+      #(0.1);
+      scan_in = 16'(host.random_below(65536));
+    end
+    host.clear_of_fabric_edge();
+    host.compute_rst_n = 0;
+    host.fabric_rst_n = 0;
+    #(RESET_MIN_NS / 2.0);
+    scan_en = 0;
+    scan_in = '0;
+    #(RESET_MIN_NS / 2.0);
+    host.clear_of_fabric_edge();
+    host.compute_rst_n = 1;
+    host.fabric_rst_n = 1;
+    host.coeffs_valid = 0;
+    host.link.out_hold = 0;
+    host.wait_link_open();
+    host.status("after the scan shift", 1, 8'h00);
+    host.check_replies();
+    host.check_quiet("after the scan shift");
+
+    // The capture memories hold the second case, the rest the first case's update
+    host.read_streams(8);
+    host.check_replies();
+    host.load_case("pa_nominal");
+    host.read_basis(8);
+    host.read_head_tail();
+    host.read_correlations();
+    host.check_replies();
+    host.note("memories unchanged by the scan shift");
+
+    // The block works again from a new capture
+    host.load_case("pa_second");
+    host.write_case_registers();
+    host.capture();
+    host.update_success();
+    host.check_results("pa_second");
+  endtask
+
   initial begin
     probe_tag = 16;
     sweep_steps = 30;
@@ -891,7 +1017,7 @@ module dpda_tb;
       test_name = "workload";
     #0;
     $display("test %s, compute period %0.4f ns, seed %0d", test_name, compute_period_ns, seed_value);
-    if (!(test_name inside {"workload", "resets", "errors", "random", "rounding", "pairing"})) begin
+    if (!(test_name inside {"workload", "resets", "errors", "random", "rounding", "pairing", "shift"})) begin
       host.fail($sformatf("unknown test %s", test_name));
       finish_run();
     end
@@ -942,6 +1068,14 @@ module dpda_tb;
     #0.001;
     if (test_name == "pairing") begin
       test_pairing();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "shift") begin
+      test_shift();
       finish_run();
     end
   end

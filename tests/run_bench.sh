@@ -4,6 +4,7 @@ set -u
 
 cd "$(dirname "$0")/.."
 rtl=${RTL_DIR:-rtl}
+tb=${TB_DIR:-tb}
 build=${BUILD_DIR:-build/tb/bench}
 period_ns=0.7407
 jobs=${JOBS:-3}
@@ -14,12 +15,13 @@ extra_sources=${EXTRA_SOURCES:-}
 
 # Build with the project's memory and clock-gate models
 mkdir -p "$build"
-echo "building the bench on $rtl in $build"
+echo "building the bench on $rtl and $tb in $build"
 start=$(date +%s)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -j "$jobs" --top-module dpda_tb -Mdir "$build/obj" -o dpda_tb \
     tests/models/*.v "$rtl"/*.sv \
-    tb/dpda_tb_link.sv tb/dpda_tb_stream.sv tb/dpda_tb_host.sv tb/dpda_tb.sv $extra_sources \
+    "$tb"/dpda_tb_link.sv "$tb"/dpda_tb_stream.sv "$tb"/dpda_tb_host.sv "$tb"/dpda_tb.sv \
+    $(ls "$tb"/dpda_tb_*.sv | grep -v -E '/dpda_tb_(link|stream|host)\.sv$') $extra_sources \
     > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "build failed"

@@ -16,6 +16,19 @@ module dpda_clock_gate_rules (
     if (clk === 1'b0)
       open = enable | test_enable;
 
+  // With the gate open every rise of the clock passes, as scan shift needs
+  always @(posedge clk) begin
+    #0.001;
+    if (open === 1'b1 && gated_clk !== 1'b1) begin
+      failures++;
+      if (failures <= 3) begin
+        $display("RULE FAIL %m: gated clock held low at %0.3f ns with enable %b and test enable %b latched", $realtime,
+                 enable, test_enable);
+        $error("gate closed while open");
+      end
+    end
+  end
+
   // Report the first few rises only, because a wrong gate fails every cycle
   always @(posedge gated_clk) begin
     if (clk !== 1'b1 || open === 1'b0) begin
@@ -85,6 +98,52 @@ module dpda_correlator_rules #(
 
 endmodule
 
+// No memory is accessed while scan_en is high
+module dpda_sram_scan_rules (
+    input logic clk,
+    input logic scan_en,
+    input logic chip_enable,
+    input logic write_enable
+);
+
+  int failures = 0;
+
+  always @(posedge clk) begin
+    if (scan_en === 1'b1 && (chip_enable !== 1'b0 || write_enable !== 1'b0)) begin
+      failures++;
+      if (failures <= 3) begin
+        $display("RULE FAIL %m: memory enabled at %0.3f ns in scan shift (ce %b, we %b)", $realtime, chip_enable,
+                 write_enable);
+        $error("memory accessed in scan shift");
+      end
+    end
+  end
+
+endmodule
+
+// The compute side opens only at the edge after it first sees the fabric flag high
+module dpda_link_open_rules (
+    input logic compute_clk,
+    input logic link_open,
+    input logic fabric_ready_synced
+);
+
+  int   failures = 0;
+  logic flag_before = 1'b0;
+
+  always @(posedge compute_clk) begin
+    if (link_open === 1'b1 && flag_before !== 1'b1) begin
+      failures++;
+      if (failures <= 3) begin
+        $display("RULE FAIL %m: link open at %0.3f ns in the first cycle with the fabric flag seen high", $realtime);
+        $error("compute side opened early");
+      end
+    end
+    flag_before <= fabric_ready_synced;
+  end
+
+endmodule
+
 bind dpda_clock_gate dpda_clock_gate_rules clock_gate_rules (
     .clk        (clk),
     .enable     (enable),
@@ -104,4 +163,38 @@ bind dpda_correlator dpda_correlator_rules #(
     .reset   (reset),
     .setup   (state == SETUP),
     .settings({lane_lag, lane_slot, pass_a_select, pass_b_select})
+);
+
+bind dpda_sram_2048x39 dpda_sram_scan_rules sram_scan_rules (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .chip_enable (chip_enable),
+    .write_enable(write_enable)
+);
+
+bind dpda_sram_256x128 dpda_sram_scan_rules sram_scan_rules (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .chip_enable (chip_enable),
+    .write_enable(write_enable)
+);
+
+bind dpda_sram_256x64 dpda_sram_scan_rules sram_scan_rules (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .chip_enable (chip_enable),
+    .write_enable(write_enable)
+);
+
+bind dpda_sram_128x64 dpda_sram_scan_rules sram_scan_rules (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .chip_enable (chip_enable),
+    .write_enable(write_enable)
+);
+
+bind dpda_link dpda_link_open_rules link_open_rules (
+    .compute_clk        (compute_clk),
+    .link_open          (link_open),
+    .fabric_ready_synced(fabric_ready_synced)
 );
