@@ -9,10 +9,3 @@
 set core_width 199.908
 set core_height 299.700
 
-# Unit regions
-# The lane registers stand in a 4 x 2 array under the spine, the solver's south-east and the
-# link's south-west. Only named registers join a region; their logic and buffers go free.
-set floorplan_hooks [list [file join [file dirname [info script]] regions.tcl]]
-set spine_depth 20.0
-set lane_row_height 18.0
-set link_region_width 40.0

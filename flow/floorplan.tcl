@@ -68,12 +68,6 @@ source [file join [file dirname [info script]] pdn.tcl]
 # Swap in the scan flops
 source [file join [file dirname [info script]] scan_swap.tcl]
 
-# Run a derivative's own floorplan steps
-foreach hook $floorplan_hooks {
-  puts "floorplan: sourcing $hook"
-  source $hook
-}
-
 # Save the floorplan
 write_db $results_dir/2_floorplan.odb
 write_def $results_dir/2_floorplan.def

@@ -132,7 +132,6 @@ array set scan_twin {
 
 # Placement
 set place_density 0.66
-set floorplan_hooks {}
 set mouth_blockage_depth 6.0
 
 # Routing layers
