@@ -53,6 +53,62 @@ clock_tree_synthesis \
   -max_skew $tree_skew_limit \
   -apply_ndr root_only
 
+# Put every clock gate at one depth
+# The tree builder may hang a gate one buffer deeper than the others. Such a gate is moved up to
+# the net above its buffer, so that gated and free registers keep the same number of stages
+# ahead of them; a buffer left without loads goes.
+proc clock_depth {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return $depth
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return -1
+    }
+    set net [$input getNet]
+  }
+  return -1
+}
+
+set clock_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
+  }
+}
+set gate_depths {}
+foreach gate $clock_gates {
+  lappend gate_depths [clock_depth [$gate findITerm CLK]]
+}
+set shallowest [tcl::mathfunc::min {*}$gate_depths]
+if {$shallowest < 0} {
+  error "cts: a clock gate does not lead back to a clock port"
+}
+foreach gate $clock_gates depth $gate_depths {
+  set clock_pin [$gate findITerm CLK]
+  while {$depth > $shallowest} {
+    set gate_net [$clock_pin getNet]
+    set buffer [[$gate_net getFirstOutput] getInst]
+    set upper_net [[$buffer findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $upper_net
+    puts "cts: [$gate getName] moved from [$gate_net getName] up to [$upper_net getName]"
+    if {[llength [$gate_net getITerms]] == 1} {
+      puts "cts: [$buffer getName] has no loads left and is removed"
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $gate_net
+    }
+    incr depth -1
+  }
+}
+puts "cts: [llength $clock_gates] clock gates at depth $shallowest"
+
 # Collect the tree nets above the ungated register leaves
 # A macro must never be hung below a lane's clock gate, so every register whose clock passes a
 # gate is left out here.

@@ -75,6 +75,13 @@ proc sink_group {pin_name} {
   set block [ord::get_db_block]
   set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
   set inst [$block findInst $inst_name]
+  # A database read from DEF keeps the brackets of bus registers escaped
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "clock_report: no instance $inst_name"
+  }
   set unit [lindex [split $inst_name .] 0]
   set gate [gate_above [$inst findITerm [lindex [split $pin_name /] end]]]
   if {[[$inst getMaster] isBlock]} {
@@ -162,6 +169,46 @@ set gated_macros [lsort -unique $gated_macros]
 if {[llength $gated_macros] > 0} {
   set pass 0
   lappend summary "clock_report: $clock_report_tag FAIL, macros behind a clock gate: [join $gated_macros {, }]"
+}
+
+# Count the cells between the clock port and each clock gate
+# The plan wants every gate at one depth of the tree, so gated and free registers start alike.
+proc depth_to_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return $depth
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return -1
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL"} {
+      return -1
+    }
+    set net [$input getNet]
+  }
+  return -1
+}
+
+set gate_depths {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set depth [depth_to_port [$inst findITerm CLK]]
+    lappend gate_depths $depth
+    lappend lines [format "clock gate %-40s depth %d" [string map {\\ {}} [$inst getName]] $depth]
+  }
+}
+set distinct_depths [lsort -unique -integer $gate_depths]
+if {[llength $gate_depths] == 0} {
+  set pass 0
+  lappend summary "clock_report: $clock_report_tag FAIL, no clock gates found"
+} elseif {[llength $distinct_depths] != 1 || [lindex $distinct_depths 0] < 0} {
+  set pass 0
+  lappend summary "clock_report: $clock_report_tag clock gates at depths [join $distinct_depths {, }] FAIL"
+} else {
+  lappend summary "clock_report: $clock_report_tag [llength $gate_depths] clock gates, all at depth $distinct_depths PASS"
 }
 
 # Write the report
