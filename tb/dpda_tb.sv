@@ -7,13 +7,13 @@ module dpda_tb;
   localparam real RESET_MIN_NS = 16.0;
   localparam real WATCHDOG_NS = 2000000.0;
 
-  // Compute reset point inside pass 13, the one-job pass of group 0 at three lanes
+  // Update timeline of the specification's estimate, and the first pass with an idle lane (13 at three lanes)
   localparam int BASIS_CYCLES = 2150;
   localparam int PASS_CYCLES = 2070;
-  localparam int IDLE_LANE_PASS = 13;
+  localparam int IDLE_LANE_PASS = first_idle_lane_pass();
 
-  // Correlation passes at three lanes
-  localparam int PASS_COUNT = 53;
+  // Correlation passes of the built lane count, 53 at three lanes
+  localparam int PASS_COUNT = pass_count();
 
   // Outbound words that the held link takes before the engine stalls: the
   // port word, the FIFO's eight words and its output word, and the engine's own
@@ -496,12 +496,12 @@ module dpda_tb;
     // Case 4 outbound: a second update on the same capture, its COEFFS cut by a fabric reset
     coeffs_cut_by_fabric_reset();
 
-    // Compute reset in the pass with an idle lane, in an update started right after
+    // Compute reset in a pass with an idle lane, in an update started right after
     host.start_update(accepted);
     host.status("case 4: UPDATE taken after the cut COEFFS", 1, host.FLAG_CAPTURE_STORED | host.FLAG_UPDATE_RUNNING);
     host.check_replies();
     host.wait_until(accepted + (BASIS_CYCLES + IDLE_LANE_PASS * PASS_CYCLES + PASS_CYCLES / 2) * compute_period_ns);
-    host.reset_pulse(1, 0, RESET_MIN_NS);
+    reset_in_idle_lane_pass(accepted);
     host.wait_link_open();
     host.status("after update cut by compute reset", 1, 8'h00);
     host.send_command(host.OP_UPDATE);
@@ -642,7 +642,7 @@ module dpda_tb;
     host.expect_status_reply(host.EV_BUSY, "case 3: CAPTURE in correlation pass 5");
     host.check_replies();
     host.wait_until(accepted + (BASIS_CYCLES + PASS_COUNT * PASS_CYCLES + 400) * compute_period_ns);
-    host.send_command(host.OP_CAPTURE);
+    send_late_capture();
     host.expect_status_reply(host.EV_BUSY, "case 3: CAPTURE late in the update");
     host.status("case 3: update running after the refused CAPTUREs", 1, host.FLAG_CAPTURE_STORED | host.FLAG_UPDATE_RUNNING);
     host.check_replies();
@@ -667,7 +667,7 @@ module dpda_tb;
     host.read_word(host.SEL_MATRIX, 16, '0, 0, "READ while COEFFS unsent");
     host.fabric_cycles(1500);
     host.link.out_hold = 0;
-    host.finish_update_success(accepted);
+    finish_after_late_capture(accepted);
     host.check_replies();
     host.status("coefficients valid", 1, host.FLAG_CAPTURE_STORED | host.FLAG_COEFFS_VALID);
     host.check_replies();
@@ -945,5 +945,105 @@ module dpda_tb;
       finish_run();
     end
   end
+
+  // Pass schedule
+  // Group a holds 40 - a jobs, and a pass takes up to LANES consecutive jobs of one group.
+  function automatic int group_passes(int group);
+    return (40 - group + dpda_params::LANES - 1) / dpda_params::LANES;
+  endfunction
+
+  function automatic int pass_count();
+    int passes;
+
+    passes = 0;
+    for (int group = 0; group < 4; group++)
+      passes += group_passes(group);
+    return passes;
+  endfunction
+
+  function automatic int pass_jobs(int pass);
+    int first;
+    int jobs;
+
+    first = 0;
+    jobs = 0;
+    for (int group = 0; group < 4; group++) begin
+      if (pass >= first && pass < first + group_passes(group))
+        jobs = 40 - group - (pass - first) * dpda_params::LANES;
+      first += group_passes(group);
+    end
+    return jobs < dpda_params::LANES ? jobs : dpda_params::LANES;
+  endfunction
+
+  // A group whose jobs do not fill its last pass leaves lanes idle there
+  function automatic int first_idle_lane_pass();
+    int idle_pass;
+
+    idle_pass = -1;
+    for (int pass = pass_count() - 1; pass >= 0; pass--)
+      if (pass_jobs(pass) < dpda_params::LANES)
+        idle_pass = pass;
+    return idle_pass;
+  endfunction
+
+  // Shortest phases that the specification allows, one access a cycle: the basis
+  // reads the 2,048 feedback samples, a pass reads its B streams over the 2,041-sample
+  // window, the fill writes 528 matrix and 32 right-hand-side entries, and the solver
+  // issues 6,976 elements
+  localparam int BASIS_MIN_CYCLES = 2048;
+  localparam int PASS_MIN_CYCLES = 2041;
+  localparam int TAIL_MIN_CYCLES = 528 + 32 + 6976;
+
+  // Delay from a command's last word on the link to the compute domain taking it,
+  // bounded by the 20 ns in which the interface arms a capture
+  localparam int COMMAND_CYCLES = 27;
+
+  realtime late_capture_sent;
+
+  // Compute reset in the pass that the schedule leaves with idle lanes. Every
+  // successful update at one lane count takes the same number of cycles, so the
+  // update measured before bounds where that pass can start and end.
+  task automatic reset_in_idle_lane_pass(realtime accepted);
+    int reset_cycle;
+    int latest_start;
+    int earliest_end;
+
+    reset_cycle = int'(($realtime - accepted) / compute_period_ns);
+    latest_start = host.update_cycles_max - TAIL_MIN_CYCLES - (PASS_COUNT - IDLE_LANE_PASS) * PASS_MIN_CYCLES;
+    earliest_end = BASIS_MIN_CYCLES + (IDLE_LANE_PASS + 1) * PASS_MIN_CYCLES;
+    if (IDLE_LANE_PASS < 0 || pass_jobs(IDLE_LANE_PASS) >= dpda_params::LANES)
+      host.fail($sformatf("pass %0d of %0d leaves no lane idle at %0d lanes", IDLE_LANE_PASS, PASS_COUNT, dpda_params::LANES));
+    if (host.update_cycles_max == 0)
+      host.fail("no update length measured ahead of the compute reset in a pass with an idle lane");
+    else if (reset_cycle - COMMAND_CYCLES < latest_start || reset_cycle + 1 > earliest_end)
+      host.fail($sformatf("compute reset at update cycle %0d is not inside pass %0d, which starts by cycle %0d and ends after cycle %0d",
+                          reset_cycle, IDLE_LANE_PASS, latest_start, earliest_end));
+    host.note($sformatf("compute reset at update cycle %0d, in pass %0d of %0d with %0d of %0d lanes busy, which covers at least cycles %0d to %0d",
+                        reset_cycle, IDLE_LANE_PASS, PASS_COUNT, pass_jobs(IDLE_LANE_PASS), dpda_params::LANES, latest_start, earliest_end));
+    host.reset_pulse(1, 0, RESET_MIN_NS);
+  endtask
+
+  task automatic send_late_capture();
+    late_capture_sent = $realtime;
+    host.send_command(host.OP_CAPTURE);
+  endtask
+
+  // The late CAPTURE must have gone out after every pass and before the update
+  // ended, so that its BUSY reply is the one for the fill and the solver
+  task automatic finish_after_late_capture(realtime accepted);
+    int capture_cycle;
+    int passes_end;
+
+    host.finish_update_success(accepted);
+    capture_cycle = int'((late_capture_sent - accepted) / compute_period_ns);
+    passes_end = host.update_cycles_max - TAIL_MIN_CYCLES;
+    if (host.update_cycles_max == 0)
+      host.fail("case 3: no update length measured for the late CAPTURE");
+    else if (capture_cycle - COMMAND_CYCLES < passes_end || capture_cycle >= host.update_cycles_max)
+      host.fail($sformatf("case 3: late CAPTURE sent at update cycle %0d, not between the last pass (ends by cycle %0d) and the end (%0d)",
+                          capture_cycle, passes_end, host.update_cycles_max));
+    host.note($sformatf("case 3: late CAPTURE sent at update cycle %0d of %0d, after the %0d passes end by cycle %0d",
+                        capture_cycle, host.update_cycles_max, PASS_COUNT, passes_end));
+  endtask
 
 endmodule
