@@ -8,3 +8,4 @@
 # derives the figures.
 set core_width 199.908
 set core_height 299.700
+
