@@ -7,7 +7,7 @@ CASE_NAMES := pa_nominal pa_second full_scale zero_pivot late_pivot rounding_tie
 CC := gcc
 CFLAGS := -O2 -std=c11 -Wall -Wextra -ffp-contract=off
 
-.PHONY: all cases expect check clean
+.PHONY: all cases expect check recip-range clean
 
 all: expect check
 
@@ -23,6 +23,9 @@ $(BUILD)/make_cases: make_cases.c dpda_model.c fp32.c dpda_model.h fp32.h | $(BU
 $(BUILD)/fp32_check: fp32_check.c fp32.c fp32.h | $(BUILD)
 	$(CC) $(CFLAGS) -o $@ fp32_check.c fp32.c
 
+$(BUILD)/recip_range: recip_range.c fp32.c fp32.h | $(BUILD)
+	$(CC) $(CFLAGS) -o $@ recip_range.c fp32.c
+
 # Regenerate the inputs, then the expected results of every case
 cases: $(BUILD)/make_cases
 	for name in $(CASE_NAMES); do mkdir -p $(CASES)/$$name; done
@@ -35,6 +38,10 @@ expect: $(BUILD)/dpda_model
 
 check: $(BUILD)/fp32_check
 	$(BUILD)/fp32_check
+
+# Reciprocal of every positive normal pivot, about seven minutes
+recip-range: $(BUILD)/recip_range
+	$(BUILD)/recip_range
 
 clean:
 	rm -rf $(BUILD)
