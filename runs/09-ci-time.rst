@@ -40,7 +40,7 @@ machine's 15 cores:
    ci: function checks end 17:12:01
    ci: early and floorplan checks end 17:12:25
    ci: routed 17:13:41
-   eqcheck: PASS, /var/cache/ci-build/dpda/5_route.v equals the RTL
+   eqcheck: PASS, build/dpda/5_route.v equals the RTL
    ci: equivalence end 17:14:09
            Elapsed (wall clock) time (h:mm:ss or m:ss): 8:50.11
 
@@ -98,7 +98,7 @@ empty, while ``make signoff`` of another clone ran beside it on the same
    ci: equivalence end 01:00:03
    ci: function checks end 01:00:20
    ci: ECO routed 01:00:44
-   eqcheck: PASS, /var/cache/ci11-build/eco/5_route.v equals the RTL
+   eqcheck: PASS, build/eco/5_route.v equals the RTL
    ci: ECO equivalence end 01:01:07
    ci: ECO function checks end 01:06:50
            Elapsed (wall clock) time (h:mm:ss or m:ss): 12:07.10
