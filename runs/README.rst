@@ -180,3 +180,16 @@ before the clock tree. A record of each run stands beside this table.
      - 0 (sign-off DRC passes)
      - 92,390
      - 36,286 with macros (cells and memories)
+   * - 15-seed-one-survivors
+     - b1bca6a
+     - 3
+     - RTL bench, rules benches, coverage, gatesim on the netlists of the
+       three releases, and the mutant check at seeds 1 and 19 and at the
+       default draw of each release (RTL and layouts unchanged)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - same netlists as 13
+     - same layouts as 13
