@@ -2,10 +2,11 @@ include = ["signoff/dpda8.limits.toml", "signoff/dpda8.sources.$bumps.toml"]
 design = "build/dpda8/src/design.json"
 
 # The layout that the layout checks read, and the alignment of the assumed bump
-# array that the drop check reads (make dpda8-power-sources writes one file for each)
+# array that the drop check reads (make dpda8-power-sources writes one file for each).
+# 25_25 gave the worst drop of the derivative's sweep (run record Eight-lane derivative: drop).
 [vars]
 layout = "6_final"
-bumps = "25_12.5"
+bumps = "25_25"
 
 [files]
 synth = "build/dpda8/1_synth.v"
