@@ -4,6 +4,8 @@ set -u
 
 cd "$(dirname "$0")/.."
 rtl=${RTL_DIR:-rtl}
+tb=${TB_DIR:-tb}
+params=${PARAMS_FILE:-}
 build=${BUILD_DIR:-build/tb/bench}
 period_ns=0.7407
 jobs=${JOBS:-3}
@@ -12,14 +14,20 @@ extra_sources=${EXTRA_SOURCES:-}
 # Bench entries, as listed in design.json, unless given as arguments
 [ "$#" -gt 0 ] || set -- "+test=workload" "+test=resets +seed=1" "+test=errors +seed=2" "+test=random +seed=3" "+test=rounding +seed=4" "+test=pairing +seed=5"
 
+# Bench files in order, with the ECO benches where the copy holds them
+bench_files=""
+for name in link stream host readback resend; do
+  [ -e "$tb/dpda_tb_$name.sv" ] && bench_files="$bench_files $tb/dpda_tb_$name.sv"
+done
+bench_files="$bench_files $tb/dpda_tb.sv"
+
 # Build with the project's memory and clock-gate models
 mkdir -p "$build"
 echo "building the bench on $rtl in $build"
 start=$(date +%s)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -j "$jobs" --top-module dpda_tb -Mdir "$build/obj" -o dpda_tb \
-    tests/models/*.v "$rtl"/*.sv \
-    tb/dpda_tb_link.sv tb/dpda_tb_stream.sv tb/dpda_tb_host.sv tb/dpda_tb.sv $extra_sources \
+    tests/models/*.v $params "$rtl"/*.sv $bench_files $extra_sources \
     > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
   echo "build failed"

@@ -85,6 +85,28 @@ module dpda_correlator_rules #(
 
 endmodule
 
+// A lane's gate is open in every cycle of a compute reset, so that the reset
+// reaches a lane that the pass leaves idle
+module dpda_gate_reset_rules (
+    input logic clk,
+    input logic reset,
+    input logic enable
+);
+
+  int failures = 0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b1 && enable !== 1'b1) begin
+      failures++;
+      if (failures <= 3) begin
+        $display("RULE FAIL %m: gate closed at %0.3f ns during reset", $realtime);
+        $error("lane gate closed during reset");
+      end
+    end
+  end
+
+endmodule
+
 bind dpda_clock_gate dpda_clock_gate_rules clock_gate_rules (
     .clk        (clk),
     .enable     (enable),
@@ -104,4 +126,11 @@ bind dpda_correlator dpda_correlator_rules #(
     .reset   (reset),
     .setup   (state == SETUP),
     .settings({lane_lag, lane_slot, pass_a_select, pass_b_select})
+);
+
+// The correlator's reset, taken upward, because the gate sees only its enable
+bind dpda_clock_gate dpda_gate_reset_rules gate_reset_rules (
+    .clk   (clk),
+    .reset (dpda_correlator.reset),
+    .enable(enable)
 );
