@@ -160,6 +160,7 @@ signoff: finish views xcheck unit-link rules scan-shift floorplan-check
 	$(MAKE) ir-alignments
 	$(MAKE) eco-signoff
 	$(MAKE) eco12-signoff
+	$(MAKE) dpda8-signoff
 
 # Power and drop at the other alignments of the bump array
 # The whole run judges the alignment that signoff/dpda.toml names; these judge the rest.
@@ -189,14 +190,16 @@ unit-link:
 # detailed routing, with the early check and the floorplan and scan check on the placed
 # design, and equivalence of the routed netlist at the end. The ECOs of releases 1.1 and 1.2
 # follow each part in turn: their function checks on the patched design, and their stages on
-# the routed layout with equivalence of their netlists. The layout checks of sign-off, the
-# scan flush and the unit and four-state benches run in make signoff.
+# the routed layout with equivalence of their netlists. The eight-lane derivative follows the
+# flow branch once its cores are free: its flow through detailed routing with the early and
+# floorplan checks, equivalence of its routed netlist and its function checks. The layout checks of sign-off, the scan flush and
+# the unit and four-state benches run in make signoff.
 CI_FLOW_CORES    := 8
 CI_FUNCTION_JOBS ?= $(shell jobs=$$(( $$(nproc) - $(CI_FLOW_CORES) )); echo $$(( jobs < 2 ? 2 : (jobs > 6 ? 6 : jobs) )))
 
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) eco-src eco12-src
+	$(MAKE) eco-src eco12-src dpda8-src
 	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
@@ -229,9 +232,18 @@ ci-flow:
 	@date +"ci: 1.2 ECO routed %T"
 	$(MAKE) eco12-equivalence-route NUM_CORES=$(CI_FLOW_CORES)
 	@date +"ci: 1.2 ECO equivalence end %T"
+	$(MAKE) dpda8-place NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) dpda8-early dpda8-floorplan-check
+	@date +"ci: eight-lane derivative placed and checked %T"
+	$(MAKE) dpda8-route NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: eight-lane derivative routed %T"
+	$(MAKE) dpda8-equivalence-route NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: eight-lane derivative equivalence end %T"
+	$(MAKE) dpda8-ci-function CI_FUNCTION_JOBS=$(CI_FLOW_CORES)
+	@date +"ci: eight-lane derivative function checks end %T"
 
 clean:
-	rm -rf $(RESULTS) $(ECO) $(ECO12)
+	rm -rf $(RESULTS) $(ECO) $(ECO12) $(DPDA8)
 
 include eco/eco.mk
 include eco12/eco12.mk
