@@ -376,3 +376,70 @@ and its sign-off configuration, and raised five cases.
        order of their commands, COEFFS directly followed by UPDATE_DONE,
        other packets that wait together in any order.
      - Bench runs ``resend`` and ``resync``.
+
+The eight-lane derivative builds release 1.2's function with eight lanes in
+an outline of its own. Its plan was read against the requirements, the
+released plan, interface and integration notes, the run records of trial
+synthesis, first placement, power grid, drop at any alignment and release
+1.2, the sign-off configurations, the Makefile, the correlator, lane and
+lane-count package RTL, the bench and the machine's notes, and raised five
+cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - State
+     - Fix or rule
+     - Covered by
+   * - G1
+     - The bench fixes three lanes' pass count (53), pass with an idle lane
+       (13) and late CAPTURE time, so at eight lanes the errors run's late
+       CAPTURE is accepted instead of refused with BUSY, and the resets
+       run's compute reset lands in a full pass.
+     - serious, fixed
+     - The bench derives these from the lane count and the pass schedule;
+       the three-lane runs keep their values.
+     - Bench runs ``errors`` and ``resets`` at eight lanes, with checks
+       that the late CAPTURE is refused and that the reset lands in a pass
+       with an idle lane (run record Eight-lane derivative: bench).
+   * - G2
+     - Whole sign-off runs side by side do not fit the machine's 48 GiB at
+       the derivative's size.
+     - serious, fixed
+     - Each whole run goes alone, the derivative's at four jobs, and its
+       alignment runs at most two at a time.
+     - The derivative's whole runs and alignment runs (run records
+       Eight-lane derivative: drop and first full pass). ``make signoff``
+       from a clean checkout was not run.
+   * - G3
+     - The drop was planned from an estimate that prices cells at a flat
+       toggle rate, while eight lanes raise the logic's power in the update.
+     - serious, fixed
+     - The drop is priced by sign-off's power and drop checks from the
+       eight-lane workload on the first eight-lane layout, over five
+       alignments, before the outline is fixed.
+     - Run record Eight-lane derivative: drop (at most 2.36%), and the whole
+       run at the worst alignment.
+   * - G4
+     - Release 1.0's constraints leave release 1.2's taken-count crossing
+       unbounded.
+     - serious, fixed
+     - The derivative reads release 1.2's SDC files and crossing table.
+     - Sign-off's crossings, sdc, constrained and exceptions checks in the
+       derivative's whole run.
+   * - G5
+     - Replicating only the stream registers would leave the A register and
+       the delay line on all lanes; the fabric chain cannot match the
+       compute chains; equal clock-gate depth was a result of the tree
+       builder.
+     - minor, fixed
+     - Replication, if needed, covers all three (it was not needed); the 15
+       compute chains are balanced within one flop with the fabric chain
+       apart; the tree stage puts every gate at one depth and the clock
+       report shows it.
+     - The fan-out report into the lanes, the floorplan and scan check, the
+       scan flush and the clock report (run records Eight-lane derivative:
+       trial and outline and first full pass).

@@ -160,3 +160,47 @@ with the function checks at six jobs, passed in 22.5 minutes (07:25:38 to
 The whole stays under the aim of about 30 minutes, so the release 1.2 checks
 run in CI. The testbench patch changed after that run (commits c326df9 and
 later), and its bench entries were not timed again in CI.
+
+Eight-lane derivative and the final bench
+-----------------------------------------
+
+The derivative's flow through detailed routing, with the early and floorplan
+checks, equivalence of its routed netlist and its function checks, follows
+the flow branch once its cores are free. ``.ci/run`` with HOME unset, in a
+fresh clone of commit 2ce34c5 (the bench with the seed-1 answers and the
+ledger held to the interface), pinned to eight CPUs with the function checks
+at six jobs, passed in 26.6 minutes (17:36:45 to 18:03:20). It ran beside
+the derivative's whole sign-off run at four jobs and two rules benches:
+
+.. code-block:: none
+
+   ci: placed 17:37:57
+   ci: early and floorplan checks end 17:43:27
+   ci: function checks end 17:44:06
+   ci: 1.2 ECO equivalence end 17:47:58
+   ci: ECO function checks end 17:51:24
+   ci: eight-lane derivative placed and checked 17:53:41
+   ci: eight-lane derivative routed 17:55:18
+   ci: eight-lane derivative equivalence end 17:55:44
+   ci: 1.2 ECO function checks end 18:00:22
+   ci: eight-lane derivative function checks end 18:03:20
+   ci: exit 0 after 1595 s at 18:03:20
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Time
+   * - Whole ``.ci/run``
+     - 26.6 min
+   * - Release, release 1.1 and release 1.2 function checks, one after another
+     - 7.3, 7.3 and 9.0 min
+   * - Flow branch with both ECO stages and their equivalence
+     - 11.2 min
+   * - Derivative's flow, early and floorplan checks, and equivalence
+     - 7.8 min
+   * - Derivative's function checks
+     - 7.6 min
+
+The whole stays under the aim of about 30 minutes, so the derivative's parts
+run in CI.

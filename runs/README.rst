@@ -180,3 +180,71 @@ before the clock tree. A record of each run stands beside this table.
      - 0 (sign-off DRC passes)
      - 92,390
      - 36,286 with macros (cells and memories)
+   * - 14-dpda8-bench
+     - 8d1efde
+     - 8
+     - bench, coverage and mutants of the derivative, gate-level runs on
+       its synthesized netlist
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 102,194 (synthesis)
+     - not run
+   * - 16-dpda8-trial-outline
+     - 21d050e
+     - 8
+     - placement in the 62% outline, placer's own arrangement
+     - +29.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 109,545
+     - 39,426 with macros
+   * - 16-dpda8-trial-outline
+     - 35b6bb5
+     - 8
+     - placement with the units' registers in regions
+     - -273.7
+     - -97,880
+     - not run
+     - not run
+     - not run
+     - not counted
+     - not counted
+   * - 17-dpda8-drop
+     - 21d050e
+     - 8
+     - power and drop at five alignments on the first routed layout
+     - flow +23.8
+     - 0
+     - flow +4.1 (FF)
+     - 2 edges one track over the adjusted capacity, with free tracks
+     - 0 (router)
+     - 116,089
+     - drop at most 2.36%
+   * - 18-dpda8-first-pass
+     - 67f3dd6
+     - 8
+     - whole sign-off run, stopped after 24 checks (slew at nine scan
+       enable leaves)
+     - sign-off, passed
+     - 0
+     - sign-off, passed
+     - as above
+     - 0 (router)
+     - 116,089
+     - not recorded
+   * - 18-dpda8-first-pass
+     - bc6b658
+     - 8
+     - whole sign-off run with the record
+     - sign-off +28.9
+     - 0
+     - sign-off +4.6
+     - none
+     - 0 (sign-off DRC passes)
+     - 115,365
+     - 17,999 cells, 60,996 die

@@ -17,6 +17,24 @@ dpda,synth_cells,81479
 dpda,timed_endpoints,68386
 dpda,update_cycles_over_bound,0.889657
 dpda,wire_length_um,629539
+dpda8,bench_lanes,8
+dpda8,bench_update_cycles,51403
+dpda8,bench_update_end_ns,39753
+dpda8,bench_update_start_ns,1627
+dpda8,cell_area_um2,17998.9
+dpda8,core_area_um2,59912.4
+dpda8,die_area_um2,60996.2
+dpda8,excepted_endpoints,616
+dpda8,exceptions,26
+dpda8,hold_slack_ns,0.004585
+dpda8,max_delays_ns,0.6
+dpda8,period_ns,0.7407
+dpda8,power_mw,138.398
+dpda8,setup_slack_ns,0.028933
+dpda8,synth_cells,102194
+dpda8,timed_endpoints,81100
+dpda8,update_cycles_over_bound,0.803172
+dpda8,wire_length_um,771108
 dpda_eco,bench_lanes,3
 dpda_eco,bench_update_cycles,119214
 dpda_eco,bench_update_end_ns,89933
