@@ -427,11 +427,12 @@ run).
 What was not checked
 --------------------
 
-* The CI time was not measured again on the final bench. Its flow branch
-  runs at eight threads, and the machine ran layout and sign-off runs of
-  other work throughout, so a time taken then would not stand for CI. The
-  release 1.2 bench takes 19.2 s of RTL simulation in sign-off, against the
-  earlier run's figures in the run record Continuous integration time.
+* This change did not time CI itself. ``.ci/run`` with HOME unset passed in
+  26.6 minutes in a fresh clone of commit 2ce34c5, which holds this bench
+  with the eight-lane derivative beside it (run record Continuous
+  integration time, section Eight-lane derivative and the final bench). The
+  later commits of this record add proofs, a model program and documents, and
+  change no bench entry.
 * The layouts were not rebuilt. The gate-level runs read the existing
   final layouts of the three releases (6_final.def md5 4202aac9, 13bf1b2e and
   1c502203) and their synthesized netlists, whose RTL this change leaves

@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 rtl=${RTL_DIR:-rtl}
 tb=${TB_DIR:-tb}
+params=${PARAMS_FILE:-}
 build=${BUILD_DIR:-build/tb/bench}
 period_ns=0.7407
 jobs=${JOBS:-3}
@@ -19,7 +20,7 @@ echo "building the bench on $rtl and $tb in $build"
 start=$(date +%s)
 if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -j "$jobs" --top-module dpda_tb -Mdir "$build/obj" -o dpda_tb \
-    tests/models/*.v "$rtl"/*.sv \
+    tests/models/*.v $params "$rtl"/*.sv \
     "$tb"/dpda_tb_link.sv "$tb"/dpda_tb_stream.sv "$tb"/dpda_tb_host.sv "$tb"/dpda_tb.sv \
     $(ls "$tb"/dpda_tb_*.sv | grep -v -E '/dpda_tb_(link|stream|host)\.sv$') $extra_sources \
     > "$build/build.log" 2>&1; then
