@@ -4,22 +4,33 @@ set -u
 
 cd "$(dirname "$0")/.."
 rtl=${RTL_DIR:-rtl}
+tb=${TB_DIR:-tb}
+params=${PARAMS_FILE:-}
+design=${DESIGN_JSON:-design.json}
 build=${BUILD_DIR:-build/tb/rules_poppy}
 threads=${THREADS:-2}
 period_ns=0.7407
 
-# Bench entries, as listed in design.json, unless given as arguments
+# Bench entries of the design file and the scan shift run, unless given as arguments
 if [ "$#" -eq 0 ]; then
-  entries=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+  entries=$(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"] + ["+test=shift +seed=12"]))' "$design")
 else
   entries=$(printf '%s\n' "$@")
 fi
 
 # List the sources, with the rules bound into the RTL
+# The lane-count package, when given, goes ahead of the RTL in place of the copy's own.
 mkdir -p "$build"
-ls tests/models/*.v "$rtl"/*.sv > "$build/sources.f"
-printf '%s\n' tb/dpda_tb_link.sv tb/dpda_tb_stream.sv tb/dpda_tb_host.sv tb/dpda_tb.sv \
-  tests/rules/dpda_rules.sv >> "$build/sources.f"
+ls tests/models/*.v > "$build/sources.f"
+if [ -n "$params" ]; then
+  echo "$params" >> "$build/sources.f"
+  ls "$rtl"/*.sv | grep -v '/dpda_params\.sv$' >> "$build/sources.f"
+else
+  ls "$rtl"/*.sv >> "$build/sources.f"
+fi
+printf '%s\n' "$tb"/dpda_tb_link.sv "$tb"/dpda_tb_stream.sv "$tb"/dpda_tb_host.sv "$tb"/dpda_tb.sv >> "$build/sources.f"
+ls "$tb"/dpda_tb_*.sv | grep -v -E '/dpda_tb_(link|stream|host)\.sv$' >> "$build/sources.f"
+printf '%s\n' tests/rules/dpda_rules.sv ${RULES_EXTRA:-} >> "$build/sources.f"
 
 # Run each entry and keep its log
 rm -f "$build/failed"
