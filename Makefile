@@ -29,7 +29,7 @@ export SYNTH_NETLIST = $(CURDIR)/$(RESULTS)/1_synth.v
 export SDC_FILE      = $(CURDIR)/$(FUNC_SDC)
 export SHIFT_SDC_FILE = $(CURDIR)/$(SHIFT_SDC)
 
-.PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check grid-estimate power-sources ir-alignments pictures signoff ci ci-function ci-flow slvt xcheck unit-link rules clean FORCE
+.PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check grid-estimate power-sources ir-alignments pictures signoff ci ci-function ci-flow slvt xcheck unit-link rules rules-four-state clean FORCE
 .DEFAULT_GOAL := all
 all: finish
 
@@ -154,7 +154,7 @@ pictures: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_FILE=$(RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_FILE=$(RESULTS)/3_place.def HEAT_MAP="Estimated Congestion (RUDY)" PICTURE_FILE=$(RESULTS)/3_place_congestion.png openroad -no_init -no_splash -exit scripts/picture.tcl
 
-signoff: finish views xcheck unit-link rules scan-shift floorplan-check
+signoff: finish views xcheck unit-link rules rules-four-state scan-shift floorplan-check
 	tclsh scripts/slvt_share.tcl $(RESULTS)/6_final.def
 	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 	$(MAKE) ir-alignments
@@ -181,6 +181,10 @@ xcheck: xcheck-sim
 rules:
 	BUILD_DIR=$(CURDIR)/build/tb/rules JOBS=$(NUM_CORES) tests/rules/run.sh
 
+# The same entries in the four-state simulator
+rules-four-state:
+	BUILD_DIR=$(CURDIR)/build/tb/rules_poppy tools/rules_sim.sh
+
 # Link and control unit benches
 unit-link:
 	BUILD_DIR=$(CURDIR)/build/link JOBS=$(NUM_CORES) tests/unit/link/run.sh
@@ -190,10 +194,12 @@ unit-link:
 # detailed routing, with the early check and the floorplan and scan check on the placed
 # design, and equivalence of the routed netlist at the end. The ECOs of releases 1.1 and 1.2
 # follow each part in turn: their function checks on the patched design, and their stages on
-# the routed layout with equivalence of their netlists. The eight-lane derivative follows the
+# the routed layout with equivalence of their netlists. The rules benches of releases 1.0 and
+# 1.2 follow the function checks, in both simulators. The eight-lane derivative follows the
 # flow branch once its cores are free: its flow through detailed routing with the early and
-# floorplan checks, equivalence of its routed netlist and its function checks. The layout checks of sign-off, the scan flush and
-# the unit and four-state benches run in make signoff.
+# floorplan checks, equivalence of its routed netlist, its function checks and its rules
+# benches. The layout checks of sign-off, the scan flush, the unit benches and the four-state
+# check after reset run in make signoff.
 CI_FLOW_CORES    := 8
 CI_FUNCTION_JOBS ?= $(shell jobs=$$(( $$(nproc) - $(CI_FLOW_CORES) )); echo $$(( jobs < 2 ? 2 : (jobs > 6 ? 6 : jobs) )))
 
@@ -213,6 +219,8 @@ ci-function:
 	@date +"ci: ECO function checks end %T"
 	$(MAKE) eco12-ci-function
 	@date +"ci: 1.2 ECO function checks end %T"
+	$(MAKE) rules rules-four-state eco12-rules eco12-rules-four-state NUM_CORES=$(CI_FUNCTION_JOBS)
+	@date +"ci: rules benches end %T"
 
 ci-flow:
 	@date +"ci: flow start %T"
@@ -241,6 +249,8 @@ ci-flow:
 	@date +"ci: eight-lane derivative equivalence end %T"
 	$(MAKE) dpda8-ci-function CI_FUNCTION_JOBS=$(CI_FLOW_CORES)
 	@date +"ci: eight-lane derivative function checks end %T"
+	$(MAKE) dpda8-rules dpda8-rules-four-state NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: eight-lane derivative rules benches end %T"
 
 clean:
 	rm -rf $(RESULTS) $(ECO) $(ECO12) $(DPDA8)

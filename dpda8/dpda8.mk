@@ -23,7 +23,7 @@ DPDA8_LAYOUT_COMMON := $(filter-out $(FUNC_SDC) $(SHIFT_SDC),$(LAYOUT_COMMON)) $
 .PHONY: dpda8 dpda8-src dpda8-synth dpda8-floorplan dpda8-place dpda8-cts dpda8-route dpda8-finish dpda8-views \
         dpda8-equivalence dpda8-equivalence-route dpda8-xcheck dpda8-scan-shift dpda8-floorplan-check dpda8-slvt \
         dpda8-clock-report dpda8-early dpda8-pictures dpda8-power-sources dpda8-signoff dpda8-ir-alignments \
-        dpda8-ci-function dpda8-ci-flow dpda8-release dpda8-rules
+        dpda8-ci-function dpda8-ci-flow dpda8-release dpda8-rules dpda8-rules-four-state
 
 dpda8: dpda8-finish
 
@@ -116,9 +116,14 @@ dpda8-early: $(DPDA8)/3_place.odb
 
 # Top-level bench of the derivative with the internal design rules bound into its RTL
 dpda8-rules: $(DPDA8_STAMPS)/src
-	python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DPDA8_SRC)/design.json \
+	{ python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' $(DPDA8_SRC)/design.json; \
+	  echo "+test=shift +seed=12"; } \
 	  | tr '\n' '\0' | BUILD_DIR=$(CURDIR)/$(DPDA8)/rules JOBS=$(NUM_CORES) RTL_DIR=$(DPDA8_SRC)/rtl TB_DIR=$(DPDA8_SRC)/tb \
-	    PARAMS_FILE=dpda8/dpda_params.sv xargs -0 tests/rules/run.sh
+	    PARAMS_FILE=dpda8/dpda_params.sv RULES_EXTRA=eco12/rules.sv xargs -0 tests/rules/run.sh
+
+dpda8-rules-four-state: $(DPDA8_STAMPS)/src
+	RTL_DIR=$(DPDA8_SRC)/rtl TB_DIR=$(DPDA8_SRC)/tb PARAMS_FILE=dpda8/dpda_params.sv DESIGN_JSON=$(DPDA8_SRC)/design.json \
+	  RULES_EXTRA=eco12/rules.sv BUILD_DIR=$(CURDIR)/$(DPDA8)/rules_poppy tools/rules_sim.sh
 
 dpda8-xcheck: $(DPDA8_SRC)/dpda_xcheck.f
 	@mkdir -p $(DPDA8)/xcheck
@@ -152,7 +157,7 @@ dpda8-power-sources: $(DPDA8)/6_final.odb
 # Sign-off of the derivative, alone and at four jobs
 DPDA8_SIGNOFF_JOBS ?= 4
 dpda8-signoff: dpda8-finish dpda8-views dpda8-equivalence dpda8-equivalence-route dpda8-xcheck dpda8-scan-shift \
-               dpda8-floorplan-check dpda8-slvt dpda8-rules
+               dpda8-floorplan-check dpda8-slvt dpda8-rules dpda8-rules-four-state
 	signoff run $(DPDA8_SIGNOFF) -j $(DPDA8_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dpda8
 	$(MAKE) dpda8-ir-alignments
 

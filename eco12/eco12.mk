@@ -20,7 +20,7 @@ ECO12_ENV          = RESULTS_DIR=$(CURDIR)/$(ECO12) REPORTS_DIR=$(CURDIR)/$(ECO1
 ECO12_LAYOUT_COMMON := $(filter-out $(FUNC_SDC) $(SHIFT_SDC),$(LAYOUT_COMMON)) $(ECO12_FUNC_SDC) $(ECO12_SHIFT_SDC)
 
 .PHONY: eco12 eco12-src eco12-synth eco12-route eco12-finish eco12-views eco12-equivalence eco12-equivalence-route \
-        eco12-xcheck eco12-rules eco12-scan-shift eco12-floorplan-check eco12-slvt eco12-signoff eco12-ir-alignments \
+        eco12-xcheck eco12-rules eco12-rules-four-state eco12-scan-shift eco12-floorplan-check eco12-slvt eco12-signoff eco12-ir-alignments \
         eco12-ci-function
 
 eco12: eco12-finish
@@ -109,6 +109,10 @@ eco12-rules: $(ECO12_SRC)/design.json
 	RTL_DIR=$(ECO12_SRC)/rtl TB_DIR=$(ECO12_SRC)/tb DESIGN_JSON=$(ECO12_SRC)/design.json RULES_EXTRA=eco12/rules.sv \
 	  BUILD_DIR=$(CURDIR)/$(ECO12)/rules JOBS=$(NUM_CORES) tests/rules/run.sh
 
+eco12-rules-four-state: $(ECO12_SRC)/design.json
+	RTL_DIR=$(ECO12_SRC)/rtl TB_DIR=$(ECO12_SRC)/tb DESIGN_JSON=$(ECO12_SRC)/design.json RULES_EXTRA=eco12/rules.sv \
+	  BUILD_DIR=$(CURDIR)/$(ECO12)/rules_poppy tools/rules_sim.sh
+
 eco12-scan-shift: $(ECO12)/6_final.gds
 	$(MAKE) scan-shift SCAN_BUILD=$(ECO12)/scan SCAN_NETLIST=$(ECO12)/6_final.v SCAN_CHAINS=$(ECO12)/scan_chains.txt
 
@@ -119,7 +123,7 @@ eco12-floorplan-check: $(ECO12)/5_route.odb
 eco12-slvt: $(ECO12)/6_final.gds
 	tclsh scripts/slvt_share.tcl $(ECO12)/6_final.def | tee $(ECO12)/reports/slvt.txt
 
-eco12-signoff: eco-finish eco12-finish eco12-views eco12-equivalence eco12-xcheck eco12-rules eco12-scan-shift eco12-floorplan-check eco12-slvt
+eco12-signoff: eco-finish eco12-finish eco12-views eco12-equivalence eco12-xcheck eco12-rules eco12-rules-four-state eco12-scan-shift eco12-floorplan-check eco12-slvt
 	signoff run $(ECO12_SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dpda_eco12
 	$(MAKE) eco12-ir-alignments
 
