@@ -113,7 +113,9 @@ times.
    * - 26
      - Bit 24 (row bit 4) set in the reset value of the solver's pipeline
        stages
-     - Reasoning, below
+     - Rule: a solver stage without a valid operation holds zero in every
+       field, which the hazard proofs take as given, fires in the first
+       cycle after every reset (tests/mutants/solver_stage_reset_row.patch)
    * - 31
      - The valid bit of one stage taken as set in the register hazard's
        vector term
@@ -146,11 +148,16 @@ Every rule and test was seen to fail on its patch:
    RULE FAIL dpda_tb.dut.u_ht_mem_0.sram_scan_rules: memory enabled at 93001.850 ns in scan shift (ce 1, we 0)
    RULE FAIL dpda_tb.dut.u_correlator.lanes[0].gate.clock_gate_rules: gated clock rose at 19.010 ns with enable and test enable low
    RULE FAIL dpda_tb.dut.u_link.taken_sync_rules: taken count 01 at 1205.230 ns after an edge with the fabric flag seen low
+   RULE FAIL dpda_tb.dut.u_solver.solver_bubble_rules.unnamedblk1.ages: stage 14 empty at 19.010 ns with fields 01000000
 
 The lines come from ``pairing``, ``workload``, ``shift``, ``shift``,
-``workload`` and ``resend`` on the patched copies of release 1.2. The
-memory patch enables both head and tail memories, so the rule fires first in
-memory 0.
+``workload``, ``resend`` and ``workload`` on the patched copies of release
+1.2. The memory patch enables both head and tail memories, so the rule fires
+first in memory 0. The draw's mutant 19:26 sets the bit in one of the stages' reset writes,
+which its text does not name, so the patch sets it in the last stage, and a
+second copy that sets it in the first stage fails the same rule at stage 1.
+With either, ``sby -f`` of tests/mutants/solver_bubble_invariant.sby on the
+patched solver fails in the base case at step 1.
 
 Tests and rules
 ~~~~~~~~~~~~~~~
@@ -172,8 +179,8 @@ and a memory request in the first cycle after the shift could write a
 memory. It runs in the rules bench with the rules bound (``make rules`` and
 ``make eco12-rules``).
 
-The rules bench gains three rules for release 1.0's logic, in
-tests/rules/dpda_rules.sv, and eco12/rules.sv holds the taken count's rule
+The rules bench gains four rules for release 1.0's logic, in
+tests/rules/dpda_rules.sv (the last, the solver's empty stages, for 19:26), and eco12/rules.sv holds the taken count's rule
 for release 1.2. ``make eco12-rules`` runs release 1.2's twelve entries and
 the shift run with both files bound, and ``make eco12-signoff`` runs it.
 Both rules benches pass on the unchanged RTL.
@@ -245,11 +252,9 @@ Reasoning
   while it is idle. The next update clears that flag at its start, and an
   update needs a stored capture, which the compute reset cleared, so it
   starts thousands of cycles later.
-* 19:26. The stages shift in zero every cycle while the solver is idle, so
-  the set bit is gone 14 cycles after the reset, long before an update can
-  start. A stage whose valid bit is clear, as the reset leaves it, writes no
-  register file, memory or flag and stalls no issue, whatever its other
-  fields hold.
+* 19:26 is caught by the bubble rule, but it is harmless as well. The
+  stages shift in zero every cycle while the solver is idle, so the set bit
+  is gone 14 cycles after the reset, long before an update can start.
 * 19:102. The enable stays on with the address at zero until the next pass
   or update sets it, so the stream memories are read at address 0. The
   memory ports of the units are ORed, and a zero address changes no other
@@ -257,6 +262,14 @@ Reasoning
 * 19:108. The basis generator's start clears every register that drives its
   memory pins, so with start held it makes no access. The update starts it
   in the same cycle as before, from the same state.
+
+The four seed-19 mutants above that rest on reasoning are restated as
+patches (tests/mutants/recip_step_no_reset.patch, link_compute_low_kept,
+correlator_stream_enable_kept and basis_start_held). Each was applied to a
+copy of release 1.0's RTL and bench and to a copy of release 1.2's, and both
+rules benches, every entry and the shift run, pass on each, as the draw
+found. 1:97's patch, tests/mutants/corr_enable_every_read.patch, passes both
+rules benches in the same way.
 
 Ledger and overlap
 ------------------
@@ -337,6 +350,17 @@ fails:
 In rounds 16 and 20 a READ of the cut round had the marker's argument, so
 firmware took its reply for the marker and sent the rest of the round again
 behind a reply that was still to come.
+
+The same patched bench was run later at seeds 1 to 9 as well. Every seed
+fails, with 2 to 10 checks, first in rounds 0 to 30, and the unpatched
+bench passes ``resync`` at all nine seeds.
+
+.. code-block:: none
+
+   test=resync,seed=1              0.2 s  Aborting...
+   CHECK FAIL 20215.000 ns [resync]: reply 83020c0000000001 '{'h4a0a, 'h0} where the reply to resync round 30 register READ 5 again was due (...)
+   test=resync,seed=9              0.1 s  Aborting...
+   CHECK FAIL 3725.000 ns [resync]: reply 83020c0000000000 '{'hbd93, 'h0} where the reply to resync round 0 register READ 2 again was due (...)
 
 Results
 -------
@@ -424,6 +448,42 @@ bench passes on release 1.0's RTL (``make rules``: six entries and the shift
 run) and on release 1.2's (``make eco12-rules``: twelve entries and the shift
 run).
 
+Seed 1 and the bar
+~~~~~~~~~~~~~~~~~~
+
+Seed 1 cannot reach the bar at the ports. Of its six survivors over all
+modules, 27, 28, 29 and 31 act only on pin values that no input reaches, by
+the reasoning above, and 32 is proved to change nothing. Even with 15 caught
+at the ports, the draw would catch 25 of 30 (83.3%), below 26. The draw and
+the design stay as they are, so sign-off's figure for seed 1 stays at 80%.
+The bars are met by the default draws and by seed 19.
+
+Four-state simulator
+~~~~~~~~~~~~~~~~~~~~
+
+tools/rules_sim.sh read release 1.0's RTL and bench only. It now takes the
+same copy, lane package and design file as the Verilator rules bench, and
+runs the shift entry by default (``make rules-four-state``,
+``eco12-rules-four-state`` and ``dpda8-rules-four-state``). On the
+unchanged RTL all entries pass with the rules bound: release 1.0's six and
+shift, release 1.2's twelve and shift, and the same twelve and shift at eight
+lanes, whose workload takes 51,403 cycles. On release 1.2's copy with the
+late synchronizer clear, the taken count's rule fires in ``resend`` here
+too, and the entry also fails at the ports, which the Verilator run did not:
+
+.. code-block:: none
+
+   RULE FAIL dpda_tb.dut.u_link.taken_sync_rules: taken count 01 at 1205.230 ns after an edge with the fabric flag seen low
+   CHECK FAIL 22420.000 ns [resend]: reply held with STATUS and CAPTURE_DONE behind, fall 0.35 ns after an edge: no reply to reply held with STATUS and CAPTURE_DONE behind, fall 0.35 ns after an edge
+
+Why the four-state run fails at the ports where the two-state run does not
+was not analysed. The bubble rule fires in the four-state simulator on
+tests/mutants/solver_stage_reset_row.patch as well.
+
+The derivative's Verilator rules bench (``make dpda8-rules``) ran only the
+design file's entries without release 1.2's rule file. It now binds that
+file and runs the shift entry, and passes. CI runs all six rules benches.
+
 What was not checked
 --------------------
 
@@ -432,21 +492,23 @@ What was not checked
   with the eight-lane derivative beside it (run record Continuous
   integration time, section Eight-lane derivative and the final bench). The
   later commits of this record add proofs, a model program and documents, and
-  change no bench entry.
+  change no bench entry. The CI run on be698ad passed in 1,014 s. CI now
+  also runs the six rules benches, and was not timed with them here.
 * The layouts were not rebuilt. The gate-level runs read the existing
   final layouts of the three releases (6_final.def md5 4202aac9, 13bf1b2e and
   1c502203) and their synthesized netlists, whose RTL this change leaves
   alone.
-* The shift run and the rules run on the RTL alone. The four-state rules
-  run, tools/rules_sim.sh with the shift entry given, passes on release
-  1.0's RTL, and was not made on release 1.2's.
-* Ten survivors rest on reasoning: five of seed 1 and five of seed 19,
+* The shift run and the rules run on the RTL alone, in both simulators.
+* Nine survivors rest on reasoning: five of seed 1 and four of seed 19,
   and the first four of them by magnitudes alone. No capture was searched
-  for one that overflows the solver, and the seed-19 mutants answered by
-  reasoning were not restated as patches.
+  for one that overflows the solver. The seed-19 ones were restated as
+  patches only to show that both rules benches pass on them.
+* 19:26 is caught by a rule that is stricter than the function needs: a
+  nonzero field in an empty stage changes no output.
 * With their rules inverted the two hazard proofs end UNKNOWN, not FAIL,
   because no update is reached from a reset within their depth.
 * The ledger decides whether a READ waits for COEFFS from the built
   schedule's length at three lanes and from half the bound at other counts.
   The bench was not run at another lane count in this change.
-* The untagged marker was run once, at the entry's own seed.
+* The untagged marker was run at ten seeds of ``resync`` on release 1.2's
+  bench, and not at eight lanes.

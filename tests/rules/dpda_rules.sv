@@ -166,6 +166,36 @@ module dpda_gate_reset_rules (
 
 endmodule
 
+// A solver stage without a valid operation holds zero in every field, which
+// the hazard proofs take as given
+module dpda_solver_bubble_rules #(
+    parameter int AGES = 1
+) (
+    input logic        clk,
+    input logic        reset,
+    input logic [28:0] stages [1:AGES]
+);
+
+  localparam int VALID = 28;
+
+  int failures = 0;
+
+  always @(posedge clk) begin
+    if (reset === 1'b0) begin
+      for (int age = 1; age <= AGES; age++) begin : ages
+        if (stages[age][VALID] === 1'b0 && stages[age] !== '0) begin
+          failures++;
+          if (failures <= 3) begin
+            $display("RULE FAIL %m: stage %0d empty at %0.3f ns with fields %h", age, $realtime, stages[age]);
+            $error("solver bubble not zero");
+          end
+        end
+      end
+    end
+  end
+
+endmodule
+
 bind dpda_clock_gate dpda_clock_gate_rules clock_gate_rules (
     .clk        (clk),
     .enable     (enable),
@@ -226,4 +256,12 @@ bind dpda_clock_gate dpda_gate_reset_rules gate_reset_rules (
     .clk   (clk),
     .reset (dpda_correlator.reset),
     .enable(enable)
+);
+
+bind dpda_solver dpda_solver_bubble_rules #(
+    .AGES(RESULT_AGE)
+) solver_bubble_rules (
+    .clk   (clk),
+    .reset (reset),
+    .stages(stage)
 );
