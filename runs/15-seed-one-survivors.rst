@@ -238,8 +238,33 @@ Reasoning
   its column makes the next pivot negative, and the update stops with
   PIVOT_ERROR before the substitutions. An infinite or NaN LAMBDA stops the
   update at column 0, and a LAMBDA of 2^125 or more gives reciprocals of zero.
-  This is reasoned from magnitudes: no proof covers it, and no capture that
-  might overflow was searched for.
+  This is reasoned from magnitudes, and no proof covers it.
+
+  ``make -C tests/model solver-range`` then searched for a capture that
+  breaks it. It draws 4,000 captures in eight families (noise at scales of 1
+  to 2^15, one tone, a constant, one nonzero sample, one LSB of random sign,
+  sparse samples, clipped full scale, two tones), with feedback that is a
+  copy of the input in a third of them. It solves each with twelve fixed
+  LAMBDA values from -2^-30 to the largest finite value, with the negative
+  LAMBDA nearest the point at which the factorization starts to fail (the
+  smallest pivots that still pass), found by bisection over the bit
+  patterns, and with the smallest positive LAMBDA that passes where zero
+  fails. It follows the model's solver, checks each result against it, and
+  notes pin b of every solver multiplier and every adder operand:
+
+  .. code-block:: none
+
+     solver_range: solves passed: 65789, operands 5098910656; multiplier pins b infinite or NaN 0, with exponent field 253 or 254 and a nonzero fraction 0, largest 7e800000; adder operands infinite or NaN 0
+     solver_range: solves stopped at a pivot: 42380, operands 1381638152; multiplier pins b infinite or NaN 0, with exponent field 253 or 254 and a nonzero fraction 0, largest 7e800000; adder operands infinite or NaN 0
+     solver_range: solves that differ from the model: 0
+     solver_range: PASS
+
+  No value that the four mutants act on came up, in solves that passed or
+  in those stopped at a pivot. The largest pin b was 2^126, the reciprocal of
+  a pivot of 2^-126. Given ``infinite-lambda`` as a second argument, the
+  program also solves with an infinite LAMBDA, and fails on the adder
+  operands that it gives. The search covers inputs that the program draws,
+  and is no proof for every capture.
 * 1:97. The extra reads change no memory word, and no unit takes their data:
   the fill unit samples the memory one cycle after its own read, the control
   unit two cycles after a read of select 5, and the correlator only writes.
@@ -500,8 +525,8 @@ What was not checked
   alone.
 * The shift run and the rules run on the RTL alone, in both simulators.
 * Nine survivors rest on reasoning: five of seed 1 and four of seed 19,
-  and the first four of them by magnitudes alone. No capture was searched
-  for one that overflows the solver. The seed-19 ones were restated as
+  and the first four of them by magnitudes and a search of 4,000 captures.
+  The seed-19 ones were restated as
   patches only to show that both rules benches pass on them.
 * 19:26 is caught by a rule that is stricter than the function needs: a
   nonzero field in an empty stage changes no output.
