@@ -112,7 +112,65 @@ the RTL (reference's x free, ``make dpda8-equivalence
 dpda8-equivalence-route``) and the rules bench at eight lanes (``make
 dpda8-rules``).
 
-Not run on the fixed layout: the drop at the four other alignments (``make
-dpda8-ir-alignments``), which the first layout passed at every alignment
-(run record Eight-lane derivative: drop), and ``make signoff`` from a clean
-checkout.
+Run on the final bench
+----------------------
+
+``make dpda8-signoff SIGNOFF_RECORD=--record`` ran again on the same layout
+(6_final.def md5 d40c6304, which make left in place) from commit be698ad,
+which holds the final bench, pinned to eight cores, from 19:36. The project's
+own checks ran first and passed. The whole run gave SIGNOFF PASS with the
+same 29 checks and the same figures: setup +28.9 ps and hold +4.6 ps, 138.4
+mW, 2.36% on VSS at 25, 25, 51,403 update cycles, 98.8% of lines and 98.2% of
+branches, mutants 90% over all modules and 85% in control. runs/signoff.csv
+did not change. It took about 70 minutes:
+
+.. code-block:: none
+
+   PASS  bench        16 of 16 items passed, 269 s
+   PASS  coverage     3 of 3 items passed, 270 s
+   PASS  gatesim      24 of 24 items passed, 3226 s
+   PASS  mutants      2 of 2 items passed, 3928 s
+   PASS  faults       4 of 4 items passed, 175 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS dpda8: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Commits made while it ran change the rules benches, the model's programs,
+documents and make targets, none of which the run reads. The mutant draw
+left the same six survivors as the run of bc6b658 (5, 20 and 28 over all
+modules, 96, 103 and 106 in control).
+
+The drop at the four other alignments then ran on the same layout
+(``make dpda8-ir-alignments``, two at a time, about 15 minutes a pair):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alignment (um east, north)
+     - VDD
+     - VSS
+     - Worst node
+   * - 0, 0
+     - 2.20%
+     - 1.66%
+     - VDD at u_mat_mem_3 (192.6, 22.3), 15.4 mV
+   * - 25, 0
+     - 1.53%
+     - 2.02%
+     - VSS at u_ht_mem_1 (192.6, 184.3), 14.1 mV
+   * - 0, 25
+     - 2.02%
+     - 1.57%
+     - VDD at u_ht_mem_0 (192.6, 205.8), 14.2 mV
+   * - 25, 25 (whole run)
+     - 1.57%
+     - 2.36%
+     - VSS at u_ht_mem_1 (192.6, 184.3), 16.5 mV
+   * - 25, 12.5
+     - 1.80%
+     - 2.08%
+     - VSS at u_ht_mem_1 (192.6, 184.3), 14.6 mV
+
+Each rail is within 0.13 points of the first layout's figure at the same
+alignment (run record Eight-lane derivative: drop).
+
+Not run on the fixed layout: ``make signoff`` from a clean checkout.

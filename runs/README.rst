@@ -261,3 +261,15 @@ before the clock tree. A record of each run stands beside this table.
      - 0 (sign-off DRC passes)
      - 115,365
      - 17,999 cells, 60,996 die
+   * - 18-dpda8-first-pass
+     - be698ad
+     - 8
+     - whole sign-off run on the layout of bc6b658 with the final bench,
+       and the drop at the four other alignments
+     - sign-off +28.9
+     - 0
+     - sign-off +4.6
+     - none
+     - 0 (sign-off DRC passes)
+     - 115,365
+     - 17,999 cells, 60,996 die
