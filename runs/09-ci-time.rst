@@ -204,3 +204,28 @@ the derivative's whole sign-off run at four jobs and two rules benches:
 
 The whole stays under the aim of about 30 minutes, so the derivative's parts
 run in CI.
+
+Rules benches
+-------------
+
+From commit b7395d6 CI also runs the rules benches: releases 1.0 and 1.2
+after their function checks, and the derivative's after its own, each in
+the simulator and in the four-state simulator. ``.ci/run`` with HOME unset,
+in a fresh clone of commit 8c1d6ff, pinned to CPUs 0 to 14 with nothing else
+running, passed in 30.5 minutes (1,830 s, 21:21:21 to 21:51:47):
+
+.. code-block:: none
+
+   ci: routed 21:28:06
+   ci: 1.2 ECO equivalence end 21:30:48
+   ci: eight-lane derivative equivalence end 21:38:52
+   ci: 1.2 ECO function checks end 21:43:01
+   ci: eight-lane derivative function checks end 21:45:31
+   ci: eight-lane derivative rules benches end 21:51:35
+   ci: rules benches end 21:51:47
+
+The rules benches add about 8.8 minutes to the function branch and 6.1 to
+the flow branch, most of it in building the benches with the simulator
+(131 s for release 1.0's, 302 and 303 s for release 1.2's and the
+derivative's, which were built side by side). The whole is at the aim of
+about 30 minutes. Compiler caching was not tried.
