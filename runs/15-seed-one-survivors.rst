@@ -518,7 +518,8 @@ What was not checked
   integration time, section Eight-lane derivative and the final bench). The
   later commits of this record add proofs, a model program and documents, and
   change no bench entry. The CI run on be698ad passed in 1,014 s. CI now
-  also runs the six rules benches, and was not timed with them here.
+  also runs the six rules benches, and with them passed in 30.5 minutes on
+  commit 8c1d6ff (run record Continuous integration time).
 * The layouts were not rebuilt. The gate-level runs read the existing
   final layouts of the three releases (6_final.def md5 4202aac9, 13bf1b2e and
   1c502203) and their synthesized netlists, whose RTL this change leaves
