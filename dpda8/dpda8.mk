@@ -22,7 +22,7 @@ DPDA8_LAYOUT_COMMON := $(filter-out $(FUNC_SDC) $(SHIFT_SDC),$(LAYOUT_COMMON)) $
 
 .PHONY: dpda8 dpda8-src dpda8-synth dpda8-floorplan dpda8-place dpda8-cts dpda8-route dpda8-finish dpda8-views \
         dpda8-equivalence dpda8-equivalence-route dpda8-xcheck dpda8-scan-shift dpda8-floorplan-check dpda8-slvt \
-        dpda8-clock-report dpda8-early dpda8-pictures dpda8-power-sources dpda8-signoff dpda8-ir-alignments \
+        dpda8-clock-report dpda8-early dpda8-grid-estimate dpda8-pictures dpda8-power-sources dpda8-signoff dpda8-ir-alignments \
         dpda8-ci-function dpda8-ci-flow dpda8-release dpda8-rules dpda8-rules-four-state
 
 dpda8: dpda8-finish
@@ -87,6 +87,14 @@ $(DPDA8)/5_route.odb: $(DPDA8_STAMPS)/route.md5
 dpda8-finish: $(DPDA8)/6_final.gds
 $(DPDA8)/6_final.odb $(DPDA8)/6_final.gds &: $(DPDA8_STAMPS)/finish.md5
 	$(DPDA8_ENV) $(call run_layout_log,$(DPDA8_LOGS)/6_final.log,flow/finish.tcl)
+
+# Router's drop estimate on the placed derivative at each alignment in BUMP_SHIFTS
+dpda8-grid-estimate: $(DPDA8)/3_place.odb
+	printf '%s\n' $(BUMP_SHIFTS) | xargs -P $(GRID_JOBS) -I '{}' bash -c \
+	  'tag=$$(echo {} | tr , _); BUMP_SHIFT="$$(echo {} | tr , " ")" $(DPDA8_ENV) $(call run_layout_log,$(DPDA8_LOGS)/3_grid_estimate_$$tag.log,flow/grid_estimate.tcl) > /dev/null'
+	for tag in $(subst $(comma),_,$(BUMP_SHIFTS)); do \
+	  grep -H -E "^Net|Percentage drop" $(DPDA8_LOGS)/3_grid_estimate_$$tag.log; \
+	done
 
 # Hand-off views, one session for each corner and mode
 DPDA8_VIEWS        := $(DPDA8)/views
