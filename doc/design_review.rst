@@ -191,13 +191,16 @@ grid was rebuilt for any bump alignment. It raised six cases.
        reads 2.79% on VDD, which leaves the chip 0.21% of the 3% for its own
        drop, and alignments between the 12.5 um steps of the sweep may read
        more.
-     - high, stated
+     - high, open
      - The specification's 3% is this flat block's own limit. Its rule that
        a hierarchy shares the limit between levels applies to a block built
        of hardened partitions, and this one has none. The integration notes
        give how much of the 3% the block uses at the worst alignment found.
-       Alignments between the 12.5 um steps were not judged.
-     - Sign-off ``closing`` (ir) and ``make ir-alignments``.
+       A finer sweep found 3.02% on VDD at 22 um east and 5 um north, over
+       the limit, where the south VDD row and the east VDD column fall off
+       the die. No fix was made. Sign-off was not run at every alignment.
+     - Sign-off ``closing`` (ir), ``make ir-alignments`` and the run record
+       Static drop between the sweep's steps.
    * - 2
      - The plan did not say which supply the 3% is taken of. At the SS
        supply of 0.63 V, 19.5 mV would be 3.10%.
@@ -417,12 +420,15 @@ cases.
    * - G3
      - The drop was planned from an estimate that prices cells at a flat
        toggle rate, while eight lanes raise the logic's power in the update.
-     - serious, fixed
+     - serious, open
      - The drop is priced by sign-off's power and drop checks from the
        eight-lane workload on the first eight-lane layout, over five
-       alignments, before the outline is fixed.
-     - Run record Eight-lane derivative: drop (at most 2.36%), and the whole
-       run at the worst alignment.
+       alignments, before the outline is fixed. Those five read at most
+       2.36%, but with the array 6.25 um east the east VSS bump column falls
+       off the die and VSS reads up to 3.21% at the east head and tail
+       memory. No fix was made.
+     - Run records Eight-lane derivative: drop and Static drop between the
+       sweep's steps, and the whole run at 25, 25.
    * - G4
      - Release 1.0's constraints leave release 1.2's taken-count crossing
        unbounded.

@@ -57,9 +57,12 @@ because the new logic loads some link and register nets.
      - 130.5 mW
      - sign-off ``dpda_eco``, 8fbb03e
    * - Static drop at the worst alignment found, VDD and VSS (estimate)
-     - 2.79%, 1.41% of the 3%
-     - 2.79%, 1.41% of the 3%
-     - sign-off ``dpda_eco``, 8fbb03e
+     - 3.02% VDD, over the 3%; 2.73% VSS
+     - 2.99% VDD at 22 um east and 6.25 um north, not run at 5 um north,
+       where release 1.0 fails; VSS not run at release 1.0's worst VSS
+       alignment
+     - sign-off ``dpda_eco``, 8fbb03e, and the run record Static drop
+       between the sweep's steps, 1916708
 
 The other figures of this document, which name release 1.0's runs, hold for
 release 1.1 unless this table gives them again.
@@ -343,7 +346,7 @@ how much of the 3% the block uses.
      - VSS
      - Limit
      - Run, commit
-   * - Block drop at the worst alignment found (25 um east, 12.5 um north)
+   * - Block drop at the whole run's alignment (25 um east, 12.5 um north)
      - 2.79% (19.5 mV)
      - 1.41% (9.9 mV)
      - 3% (21 mV)
@@ -353,17 +356,26 @@ how much of the 3% the block uses.
      - 2.66% (18.6 mV)
      - 3% (21 mV)
      - ``make ir-alignments``, e8737d2
+   * - Block drop at the worst alignments found by the finer sweep (22 um
+       east, 5 um north for VDD, 1 um east, 18.75 um north for VSS)
+     - **3.02% (21.1 mV), over the limit**
+     - 2.73% (19.1 mV)
+     - 3% (21 mV)
+     - run record Static drop between the sweep's steps, 1916708
    * - 3% less the larger of the rows above
-     - 0.21% (1.5 mV)
-     - 0.34% (2.4 mV)
+     - none: -0.02% (-0.13 mV)
+     - 0.27% (1.9 mV)
      - 
      - 
 
 The worst alignment was found by the router's drop estimate over 16
 alignments in 12.5 um steps (the run record Static drop at any bump
-alignment). Alignments between those steps were not judged. The drop rests
-on the memories' Liberty power plus the specification's figures, so it is an
-estimate.
+alignment). A finer sweep then found alignments at which the block alone
+exceeds the 3% on VDD, near 22 um east and 5 um north, where a bump row and
+column fall just off the block. The chip's bump map should keep its VDD bumps
+clear of that offset, or add a feed to the block's south-east corner, until
+the grid is changed. The drop rests on the memories' Liberty power plus the
+specification's figures, so it is an estimate.
 
 Clocks
 ------
@@ -713,8 +725,8 @@ figures rest on that model and are estimates.
      - 84.3 of 130.5 mW
      - sign-off ``release``, e8737d2
    * - Static IR drop, which rests on that power
-     - 2.79% VDD and 1.41% VSS at the worst alignment found
-     - sign-off ``release``, e8737d2
+     - 3.02% VDD (over the 3%) and 2.73% VSS at the worst alignments found
+     - run record Static drop between the sweep's steps, 1916708
    * - Memory clock arrivals
      - 314.1 to 334.1 ps at SS, 188.2 to 193.2 ps at FF
      - scripts/clock_report.tcl in ``make finish``, e8737d2

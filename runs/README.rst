@@ -273,3 +273,17 @@ before the clock tree. A record of each run stands beside this table.
      - 0 (sign-off DRC passes)
      - 115,365
      - 17,999 cells, 60,996 die
+   * - 19-drop-fine-sweep
+     - 1916708
+     - 3 and 8
+     - router's drop estimate at 1 to 6.25 um steps, and sign-off's power
+       and drop checks at 15 alignments of releases 1.0, 1.1, 1.2 and the
+       derivative (layouts unchanged); release 1.0 fails at 3.02% and the
+       derivative at 3.21%
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged layouts
+     - unchanged
