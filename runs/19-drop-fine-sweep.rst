@@ -108,7 +108,7 @@ or four CPUs each::
      - 2.73%, 19.1 mV at u_ht_mem_1
 
 Release 1.0 fails the 3% limit on VDD with the array 22 um east and 5 um
-north, by 0.019 points (0.13 mV), and passes 2 um to either side of it. The
+north, by 0.019 points (0.13 mV), and passes at 4 and 7 um north. The
 worst node is the same pin of the south-east matrix memory as at 25 um east,
 1.6 mV further down. At 5 um north the VDD feed points drop to 162 from 216,
 because the south VDD row and the east VDD column fall off the die. Releases
@@ -172,9 +172,9 @@ From about 6 um east that pad misses the last VSS strap and the column is
 dropped, so the nearest VSS feed is the column at 156.25 um, 36 um from the
 memory's pins (signoff/dpda8.sources.6.25_18.75.toml lists 198 VSS points
 against 216). As the array moves further east that column comes nearer, and
-at 12.5 um the drop is 2.74%. The releases' step in VDD between 21.5 and
-22 um east, at the south-east matrix memory by the east edge of a die 193.59
-um wide, may have the same cause, which was not traced.
+at 12.5 um the drop is 2.74%. The releases' failure has a cause of the same
+kind, the VDD feed points near the south-east corner of a die 193.59 um wide
+falling off it; which straps the matrix memory loses was not traced.
 
 No fix was made, for the releases or the derivative. A fix would feed the
 east memories from the side, as release 1.0's grid change did for the matrix
@@ -189,7 +189,8 @@ Not checked
 The alignments judged by sign-off on the release layouts are the
 estimate's worst and a few around them, and the estimate only ranks them.
 Elsewhere sign-off was not run, so the failing band around 22 um east and 5
-um north and its worst figure are not known. For the derivative the estimate does not rank the alignments,
-and the east shifts between 3 and 12.5 um were judged only at 6.25 um, so
-the width of the failing band and its worst figure are not known. The chip's
+um north and its worst figure are not known. For the derivative the
+estimate does not rank the alignments, and the east shifts between 3 and
+12.5 um were judged only at 6.25 um, so the width of its failing band and its
+worst figure are not known either. The chip's
 own drop adds to these figures.
