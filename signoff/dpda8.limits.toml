@@ -118,3 +118,8 @@ max = 8
 [[goal]]
 figure = "bench_update_cycles"
 max = 64000
+
+# Outline fixed at the eight-lane synthesis, a die of 202.068 x 301.860 um
+[[goal]]
+figure = "die_area_um2"
+max = 60997

@@ -97,10 +97,3 @@ fails = "bench"
 build = "make dpda8-src"
 patch = "tests/faults/sender_keeps_place.patch"
 fails = "bench"
-
-
-# Outline fixed from the eight-lane synthesis, 202.068 x 301.86 um, as derived in the run
-# record Eight-lane derivative: trial and outline
-[[goal]]
-figure = "die_area_um2"
-max = 60997
