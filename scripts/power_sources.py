@@ -35,6 +35,33 @@ def read_straps(def_path):
     return straps
 
 
+def feed_points(straps, nets, index, pitch, pad, shift):
+    """Return (strap x, y, strap width) of each feed point of nets[index], in um.
+
+    Each rail's bumps lie on a square grid, the second rail offset by half a pitch, and a
+    bump feeds each strap of its net whose center lies under its pad, at three heights.
+    """
+    half = pitch / 2
+    width = max(x for net in nets for x, _, _, _ in straps[net]) + half
+    height = max(top for net in nets for _, _, top, _ in straps[net])
+    offset = half + index * half
+    fed = []
+    # Start one pitch below the block, so that a shifted array keeps its first row and column
+    y = (offset + shift[1]) % pitch - pitch
+    while y < height + pad / 2:
+        x = (offset + shift[0]) % pitch - pitch
+        while x < width + pad / 2:
+            for strap_x, bottom, top, strap_width in straps[nets[index]]:
+                if abs(strap_x - x) > pad / 2:
+                    continue
+                for step in (-pad / 3, 0.0, pad / 3):
+                    if bottom <= y + step <= top:
+                        fed.append((strap_x, y + step, strap_width))
+            x += pitch
+        y += pitch
+    return fed
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -52,29 +79,11 @@ def main():
         if not straps.get(net):
             sys.exit(f"power_sources: no M9 stripes of {net} in {args.def_file}")
 
-    # Lay each rail's bumps on a square grid, the second rail offset by half a pitch
-    half = args.pitch / 2
-    width = max(x for net in args.nets for x, _, _, _ in straps[net]) + half
-    height = max(top for net in args.nets for _, _, top, _ in straps[net])
     lines = []
     for index, net in enumerate(args.nets):
-        offset = half + index * half
-        points = []
-        boxes = []
-        # Start one pitch below the block, so that a shifted array keeps its first row and column
-        y = (offset + args.shift[1]) % args.pitch - args.pitch
-        while y < height + args.pad / 2:
-            x = (offset + args.shift[0]) % args.pitch - args.pitch
-            while x < width + args.pad / 2:
-                for strap_x, bottom, top, strap_width in straps[net]:
-                    if abs(strap_x - x) > args.pad / 2:
-                        continue
-                    for step in (-args.pad / 3, 0.0, args.pad / 3):
-                        if bottom <= y + step <= top:
-                            points.append(f'["M9", {strap_x:.2f}, {y + step:.2f}]')
-                            boxes.append((strap_x, y + step, strap_width))
-                x += args.pitch
-            y += args.pitch
+        fed = feed_points(straps, args.nets, index, args.pitch, args.pad, args.shift)
+        points = [f'["M9", {strap_x:.2f}, {y:.2f}]' for strap_x, y, _ in fed]
+        boxes = fed
         if not points:
             sys.exit(f"power_sources: no bump lands on a {net} strap")
         lines.append(f"sources.{net} = [{', '.join(points)}]")
