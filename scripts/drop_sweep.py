@@ -15,6 +15,7 @@ Subcommands:
   run     runs jobs in parallel sessions of a layout tool and collects each cell's drop
   select  the cells that a calibrated estimate cannot rule out as the worst of their net
   signoff each rail's drop as sign-off's runs report it, for the calibration
+  calibrate  each solver's deviation from sign-off at the judged cells
   report  the worst cells of each net and the steepest north slope
 """
 import argparse
@@ -22,6 +23,7 @@ import csv
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 import tomllib
@@ -96,10 +98,12 @@ def cells_of_net(straps, index, args):
 
 def feed_boxes(straps, index, shift, args):
     boxes = []
-    for strap_x, y, width in feed_points(straps, NETS, index, args.pitch, args.pad, shift):
-        # The sources files give each point to 0.01 um, and a point feeds its strap's width
+    for strap_x, y, width, bottom, top in feed_points(straps, NETS, index, args.pitch, args.pad, shift):
+        # The sources files give each point to 0.01 um. A point feeds a square of its strap's
+        # width, moved along the strap where it would pass the strap's end, as sign-off does.
         x, y = round(strap_x, 2), round(y, 2)
-        boxes.append(f"M9 {x - width / 2:.3f} {y - width / 2:.3f} {x + width / 2:.3f} {y + width / 2:.3f}")
+        low = min(max(y - width / 2, bottom), top - width)
+        boxes.append(f"M9 {x - width / 2:.3f} {low:.3f} {x + width / 2:.3f} {low + width:.3f}")
     return boxes
 
 
@@ -200,6 +204,41 @@ def cmd_signoff(args):
                              match.group(3), os.path.basename(folder.rstrip("/"))])
 
 
+def cmd_calibrate(args):
+    """Deviation of each solver from sign-off at the judged cells, by net."""
+    def load(path):
+        with open(path) as handle:
+            return {(row["net"], round(float(row["east"]), 4), round(float(row["north"]), 4)): row
+                    for row in csv.DictReader(handle)}
+    judged = load(args.signoff)
+    tiers = [(name, load(path)) for name, path in (entry.split("=", 1) for entry in args.tiers)]
+    bounds = {}
+    print("| net | east | north | sign-off | " + " | ".join(name for name, _ in tiers) + " |")
+    for key in sorted(judged):
+        net = key[0]
+        value = float(judged[key]["signoff_pct"])
+        cells = []
+        for name, rows in tiers:
+            if key not in rows:
+                sys.exit(f"drop_sweep: {name} has no cell {key}")
+            estimate = float(rows[key]["drop_pct"])
+            deviation = estimate - value
+            low, high = bounds.get((name, net), (deviation, deviation))
+            bounds[(name, net)] = (min(low, deviation), max(high, deviation))
+            cells.append(f"{estimate:.4f} ({deviation:+.4f})")
+        print(f"| {net} | {key[1]} | {key[2]} | {value:.4f} | " + " | ".join(cells) + " |")
+    result = {}
+    for (name, net), (low, high) in sorted(bounds.items()):
+        count = sum(1 for key in judged if key[0] == net)
+        known = max(float(row["signoff_pct"]) for key, row in judged.items() if key[0] == net)
+        print(f"{name} {net}: estimate less sign-off from {low:+.4f} to {high:+.4f} points over {count} cells; "
+              f"largest judged {known:.4f}%")
+        result.setdefault(name, {})[net] = {"low": low, "high": high, "cells": count, "known": known}
+    if args.out:
+        with open(args.out, "w") as handle:
+            json.dump(result, handle, indent=1)
+
+
 def parse_log(path, volts):
     results = {}
     tag = None
@@ -254,6 +293,12 @@ def cmd_run(args):
         command = args.tool.split() + ["-log", log, os.path.abspath(args.script)]
         processes.append((subprocess.Popen(command, env=env, stdout=subprocess.DEVNULL,
                                            stderr=subprocess.STDOUT, cwd=folder), folder, log))
+    def stop(signal_number, frame):
+        for process, _, _ in processes:
+            process.terminate()
+        sys.exit(f"drop_sweep: stopped by signal {signal_number}")
+    signal.signal(signal.SIGTERM, stop)
+    signal.signal(signal.SIGINT, stop)
     failed = []
     for process, folder, log in processes:
         if process.wait() != 0:
@@ -367,6 +412,11 @@ def main():
     signoff = sub.add_parser("signoff")
     signoff.add_argument("runs", nargs="+", help="EAST,NORTH=FOLDER of a sign-off run with the drop check")
 
+    calibrate = sub.add_parser("calibrate")
+    calibrate.add_argument("signoff", help="CSV of the signoff subcommand")
+    calibrate.add_argument("tiers", nargs="+", help="NAME=results.csv of a solver at the same cells")
+    calibrate.add_argument("--out", help="JSON of the bounds")
+
     report = sub.add_parser("report")
     report.add_argument("results")
     report.add_argument("--top", type=int, default=10)
@@ -375,6 +425,7 @@ def main():
     if args.command == "run" and not (args.odb or args.def_file):
         parser.error("run needs --odb or --def")
     {"power": cmd_power, "cells": cmd_cells, "run": cmd_run, "select": cmd_select, "signoff": cmd_signoff,
+     "calibrate": cmd_calibrate,
      "report": cmd_report}[args.command](args)
 
 

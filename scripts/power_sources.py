@@ -36,7 +36,7 @@ def read_straps(def_path):
 
 
 def feed_points(straps, nets, index, pitch, pad, shift):
-    """Return (strap x, y, strap width) of each feed point of nets[index], in um.
+    """Return (strap x, y, strap width, strap bottom, strap top) of each feed point of nets[index], in um.
 
     Each rail's bumps lie on a square grid, the second rail offset by half a pitch, and a
     bump feeds each strap of its net whose center lies under its pad, at three heights.
@@ -56,7 +56,7 @@ def feed_points(straps, nets, index, pitch, pad, shift):
                     continue
                 for step in (-pad / 3, 0.0, pad / 3):
                     if bottom <= y + step <= top:
-                        fed.append((strap_x, y + step, strap_width))
+                        fed.append((strap_x, y + step, strap_width, bottom, top))
             x += pitch
         y += pitch
     return fed
@@ -82,8 +82,8 @@ def main():
     lines = []
     for index, net in enumerate(args.nets):
         fed = feed_points(straps, args.nets, index, args.pitch, args.pad, args.shift)
-        points = [f'["M9", {strap_x:.2f}, {y:.2f}]' for strap_x, y, _ in fed]
-        boxes = fed
+        points = [f'["M9", {strap_x:.2f}, {y:.2f}]' for strap_x, y, _, _, _ in fed]
+        boxes = [point[:3] for point in fed]
         if not points:
             sys.exit(f"power_sources: no bump lands on a {net} strap")
         lines.append(f"sources.{net} = [{', '.join(points)}]")
