@@ -42,7 +42,7 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-LAYOUT_COMMON := $(filter-out $(foreach stage,floorplan place cts route finish views grid_estimate,flow/$(stage).tcl),$(wildcard flow/*.tcl)) $(FUNC_SDC) $(SHIFT_SDC)
+LAYOUT_COMMON := $(filter-out $(foreach stage,floorplan place cts route finish views grid_estimate drop_estimate,flow/$(stage).tcl),$(wildcard flow/*.tcl)) $(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/synth.md5: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk FORCE
 	$(refresh_stamp)
@@ -194,7 +194,9 @@ unit-link:
 # detailed routing, with the early check and the floorplan and scan check on the placed
 # design, and equivalence of the routed netlist at the end. The ECOs of releases 1.1 and 1.2
 # follow each part in turn: their function checks on the patched design, and their stages on
-# the routed layout with equivalence of their netlists. The rules benches of releases 1.0 and
+# the routed layout with equivalence of their netlists. Release 1.3's grid ECO follows on
+# release 1.2's final layout, with equivalence of its final netlist; its function is release
+# 1.2's, which the function checks cover. The rules benches of releases 1.0 and
 # 1.2 follow the function checks, in both simulators. The eight-lane derivative follows the
 # flow branch once its cores are free: its flow through detailed routing with the early and
 # floorplan checks, equivalence of its routed netlist, its function checks and its rules
@@ -240,6 +242,8 @@ ci-flow:
 	@date +"ci: 1.2 ECO routed %T"
 	$(MAKE) eco12-equivalence-route NUM_CORES=$(CI_FLOW_CORES)
 	@date +"ci: 1.2 ECO equivalence end %T"
+	$(MAKE) eco13-ci-flow NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: 1.3 grid ECO and its equivalence end %T"
 	$(MAKE) dpda8-place NUM_CORES=$(CI_FLOW_CORES)
 	$(MAKE) dpda8-early dpda8-floorplan-check
 	@date +"ci: eight-lane derivative placed and checked %T"
@@ -253,8 +257,9 @@ ci-flow:
 	@date +"ci: eight-lane derivative rules benches end %T"
 
 clean:
-	rm -rf $(RESULTS) $(ECO) $(ECO12) $(DPDA8)
+	rm -rf $(RESULTS) $(ECO) $(ECO12) $(ECO13) $(DPDA8) $(SWEEP_OUT)
 
 include eco/eco.mk
 include eco12/eco12.mk
+include eco13/eco13.mk
 include dpda8/dpda8.mk
