@@ -14,6 +14,8 @@ Subcommands:
   cells   the cells of each net, with their feed boxes, as jobs for flow/drop_estimate.tcl
   run     runs jobs in parallel sessions of a layout tool and collects each cell's drop
   select  the cells that a calibrated estimate cannot rule out as the worst of their net
+  refine  north samples around the worst cells solved exactly
+  merge   results of several runs in one table
   signoff each rail's drop as sign-off's runs report it, for the calibration
   calibrate  each solver's deviation from sign-off at the judged cells
   report  the worst cells of each net and the steepest north slope
@@ -113,6 +115,8 @@ def cmd_cells(args):
     only = None
     if args.points:
         return write_point_cells(straps, args)
+    if args.north_points:
+        return write_listed_cells(straps, args)
     if args.only:
         only = set()
         with open(args.only) as handle:
@@ -160,27 +164,130 @@ def write_point_cells(straps, args):
     print(f"drop_sweep: {len(args.points)} alignments")
 
 
+def load_cells(path):
+    with open(path) as handle:
+        return {(row["net"], round(float(row["east"]), 4), round(float(row["north"]), 4)): row
+                for row in csv.DictReader(handle)}
+
+
+def write_listed_cells(straps, args):
+    """Cells named net, east and north in a CSV, anywhere in the period."""
+    with open(args.north_points) as handle:
+        listed = [(row["net"], float(row["east"]), float(row["north"])) for row in csv.DictReader(handle)]
+    with open(os.path.join(args.out, "jobs.txt"), "w") as jobs, \
+            open(os.path.join(args.out, "cells.csv"), "w", newline="") as table:
+        writer = csv.writer(table)
+        writer.writerow(["tag", "net", "east", "north", "east_interval", "north_interval", "feed_points"])
+        for net, east_shift, north_shift in listed:
+            boxes = feed_boxes(straps, NETS.index(net), (east_shift, north_shift), args)
+            tag = f"{net}_{east_shift:.4f}_{north_shift:.4f}"
+            jobs.write(f"{tag} {net} {' '.join(boxes)}\n")
+            writer.writerow([tag, net, f"{east_shift:.4f}", f"{north_shift:.4f}", "", "", len(boxes)])
+    print(f"drop_sweep: {len(listed)} listed cells")
+
+
+def cmd_merge(args):
+    """Results of several runs in one table; a later file's cell replaces an earlier one's."""
+    merged = {}
+    header = None
+    for path in args.results:
+        with open(path) as handle:
+            reader = csv.DictReader(handle)
+            header = header or reader.fieldnames
+            for row in reader:
+                merged[(row["net"], round(float(row["east"]), 4), round(float(row["north"]), 4))] = row
+    if header is None:
+        sys.exit("drop_sweep: nothing to merge")
+    rows = list(merged.values())
+    with open(args.out, "w", newline="") as handle:
+        writer = csv.DictWriter(handle, fieldnames=header)
+        writer.writeheader()
+        writer.writerows(rows)
+    print(f"drop_sweep: {len(rows)} cells in {args.out}")
+
+
 def cmd_select(args):
     """Cells that the calibrated estimate cannot rule out as the worst of their net.
 
-    A cell's true drop lies between its estimate less the largest calibration deviation and
-    its estimate less the smallest. A cell is ruled out when even its upper bound lies
-    below the largest drop that is known at a judged cell.
+    The estimate less a cell's true drop has been seen between a smallest and a largest
+    value: at the cells that sign-off judged (--bounds, from calibrate) and at the cells
+    already solved exactly (--exact). A cell is ruled out when its estimate less that
+    smallest value lies below the largest drop known at any judged or solved cell. The cells
+    kept, and with --spread N the estimate's worst cell of every Nth east interval, are
+    listed unless --exact already holds them.
     """
-    with open(args.results) as handle:
-        rows = list(csv.DictReader(handle))
+    estimate = load_cells(args.results)
+    low = {}
+    known = {}
+    if args.bounds:
+        with open(args.bounds) as handle:
+            bounds = json.load(handle)
+        for net, entry in bounds[args.tier].items():
+            low[net] = entry["low"]
+            known[net] = entry["known"]
+    solved = {}
+    for path in args.exact or []:
+        solved.update(load_cells(path))
+    for key, row in solved.items():
+        net = key[0]
+        value = float(row["drop_pct"])
+        known[net] = max(known.get(net, value), value)
+        if key in estimate:
+            deviation = float(estimate[key]["drop_pct"]) - value
+            low[net] = min(low.get(net, deviation), deviation)
     with open(args.out, "w", newline="") as handle:
         writer = csv.writer(handle)
-        writer.writerow(["net", "east", "north", "estimate_pct", "upper_pct"])
-        for net, low, known in ((NETS[0], args.vdd_low, args.vdd_known), (NETS[1], args.vss_low, args.vss_known)):
-            cells = [row for row in rows if row["net"] == net]
-            kept = [row for row in cells if float(row["drop_pct"]) - low >= known]
-            kept.sort(key=lambda row: -float(row["drop_pct"]))
-            for row in kept:
-                writer.writerow([net, row["east"], row["north"], row["drop_pct"],
-                                 f"{float(row['drop_pct']) - low:.4f}"])
-            print(f"drop_sweep: {net}: {len(kept)} of {len(cells)} cells not ruled out "
-                  f"(estimate less {low:+.4f} at or above {known:.4f}%)")
+        writer.writerow(["net", "east", "north", "estimate_pct", "upper_pct", "why"])
+        for net in NETS:
+            cells = {key: row for key, row in estimate.items() if key[0] == net}
+            if not cells:
+                continue
+            if net not in low or net not in known:
+                sys.exit(f"drop_sweep: no deviation or known drop for {net}")
+            threshold = known[net] if args.threshold is None else args.threshold
+            chosen = {}
+            for key, row in cells.items():
+                if float(row["drop_pct"]) - low[net] >= threshold:
+                    chosen[key] = "not ruled out"
+            if args.spread:
+                best = {}
+                for key, row in cells.items():
+                    interval = int(row["east_interval"])
+                    if interval % args.spread == 0 and (interval not in best or
+                                                        float(row["drop_pct"]) > float(cells[best[interval]]["drop_pct"])):
+                        best[interval] = key
+                for key in best.values():
+                    chosen.setdefault(key, "spread")
+            listed = 0
+            for key in sorted(chosen, key=lambda k: -float(cells[k]["drop_pct"])):
+                if key in solved:
+                    continue
+                upper = float(cells[key]["drop_pct"]) - low[net]
+                writer.writerow([net, f"{key[1]:.4f}", f"{key[2]:.4f}", cells[key]["drop_pct"], f"{upper:.4f}",
+                                 chosen[key]])
+                listed += 1
+            kept = sum(1 for why in chosen.values() if why == "not ruled out")
+            print(f"drop_sweep: {net}: {kept} of {len(cells)} cells not ruled out (estimate less {low[net]:+.4f} "
+                  f"at or above {threshold:.4f}%), {listed} listed to solve")
+
+
+def cmd_refine(args):
+    """North samples around the worst solved cells, inside their own north interval."""
+    solved = load_cells(args.exact)
+    estimate = load_cells(args.results)
+    with open(args.out, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["net", "east", "north"])
+        for net in NETS:
+            rows = sorted((key for key in solved if key[0] == net), key=lambda k: -float(solved[k]["drop_pct"]))
+            for key in rows[:args.top]:
+                interval = estimate[key]["north_interval"] if key in estimate else None
+                same = sorted(k[2] for k in estimate if k[0] == net and k[1] == key[1] and
+                              estimate[k]["north_interval"] == interval)
+                for step in range(-args.count, args.count + 1):
+                    north = round(key[2] + step * args.step, 4)
+                    if step and same and same[0] <= north <= same[-1] and (net, key[1], north) not in solved:
+                        writer.writerow([net, f"{key[1]:.4f}", f"{north:.4f}"])
 
 
 def cmd_signoff(args):
@@ -387,6 +494,11 @@ def main():
     cells.add_argument("--nets", nargs="+", default=list(NETS))
     cells.add_argument("--only", help="a CSV with net, east and north: only those cells")
     cells.add_argument("--points", nargs="+", help="alignments EAST,NORTH in um: both nets at each, in place of the sweep")
+    cells.add_argument("--north-points", help="a CSV with net, east and north: those cells, in place of the sweep")
+
+    merge = sub.add_parser("merge")
+    merge.add_argument("results", nargs="+")
+    merge.add_argument("--out", required=True)
 
     run = sub.add_parser("run")
     run.add_argument("--out", required=True)
@@ -402,12 +514,22 @@ def main():
                      help="read each cell's worst node from its voltage file, not the solver's report")
 
     select = sub.add_parser("select")
-    select.add_argument("results")
+    select.add_argument("results", help="the estimate's results.csv")
     select.add_argument("--out", required=True)
-    select.add_argument("--vdd-low", type=float, required=True, help="smallest estimate less sign-off on VDD, points")
-    select.add_argument("--vss-low", type=float, required=True, help="smallest estimate less sign-off on VSS, points")
-    select.add_argument("--vdd-known", type=float, required=True, help="largest VDD drop known at a judged cell, percent")
-    select.add_argument("--vss-known", type=float, required=True, help="largest VSS drop known at a judged cell, percent")
+    select.add_argument("--bounds", help="JSON of calibrate")
+    select.add_argument("--tier", default="router", help="the estimate's name in the bounds")
+    select.add_argument("--exact", nargs="*", help="results.csv of cells already solved exactly")
+    select.add_argument("--spread", type=int, default=0, help="also every Nth east interval's worst cell")
+    select.add_argument("--threshold", type=float,
+                        help="keep cells that may reach this drop, percent, in place of the largest known")
+
+    refine = sub.add_parser("refine")
+    refine.add_argument("exact", help="results.csv of the exact solver")
+    refine.add_argument("--results", required=True, help="the estimate's results.csv, for the north intervals")
+    refine.add_argument("--out", required=True)
+    refine.add_argument("--top", type=int, default=3)
+    refine.add_argument("--step", type=float, default=0.25)
+    refine.add_argument("--count", type=int, default=3)
 
     signoff = sub.add_parser("signoff")
     signoff.add_argument("runs", nargs="+", help="EAST,NORTH=FOLDER of a sign-off run with the drop check")
@@ -424,7 +546,7 @@ def main():
     args = parser.parse_args()
     if args.command == "run" and not (args.odb or args.def_file):
         parser.error("run needs --odb or --def")
-    {"power": cmd_power, "cells": cmd_cells, "run": cmd_run, "select": cmd_select, "signoff": cmd_signoff,
+    {"power": cmd_power, "cells": cmd_cells, "run": cmd_run, "select": cmd_select, "refine": cmd_refine, "merge": cmd_merge, "signoff": cmd_signoff,
      "calibrate": cmd_calibrate,
      "report": cmd_report}[args.command](args)
 
