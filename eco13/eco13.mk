@@ -85,8 +85,10 @@ eco13-ci-flow:
 # 3. Sign-off's power and drop checks judge the calibration alignments, two at a time, and
 #    the estimate and OpenROAD's solver solve the same cells.
 # 4. OpenROAD's solver, which reads as sign-off does, solves every cell that the calibrated
-#    estimate cannot rule out, with the estimate's worst cell of every fourth east interval,
-#    twice, and then north samples 0.25 um apart around the worst cells.
+#    estimate cannot rule out from reaching the largest drop known or 3%, whichever is
+#    less, with the estimate's worst cell of every fourth east interval, in two rounds (the
+#    second with the deviation seen in the first), and then north samples 0.25 um apart
+#    around the worst cells.
 # The worst cell of each net is then judged by sign-off with make SWEEP_JUDGE="E,N ...".
 SWEEP_OUT        := build/sweep
 SWEEP_WORKERS    ?= 10
@@ -118,7 +120,7 @@ define drop_sweep
 	set -e; exact=""; for round in 1 2; do \
 	  mkdir -p $(SWEEP_OUT)/$(1)/exact$$round; \
 	  python3 scripts/drop_sweep.py select $(SWEEP_OUT)/$(1)/router/results.csv --bounds $(SWEEP_OUT)/$(1)/bounds.json \
-	    --exact $$exact --spread 4 --out $(SWEEP_OUT)/$(1)/exact$$round/only.csv; \
+	    --exact $$exact --spread 4 --limit 3 --out $(SWEEP_OUT)/$(1)/exact$$round/only.csv; \
 	  if [ $$(wc -l < $(SWEEP_OUT)/$(1)/exact$$round/only.csv) -le 1 ]; then break; fi; \
 	  python3 scripts/drop_sweep.py cells $(3) --out $(SWEEP_OUT)/$(1)/exact$$round --only $(SWEEP_OUT)/$(1)/exact$$round/only.csv \
 	    --north-step $(SWEEP_NORTH_STEP); \

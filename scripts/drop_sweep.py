@@ -245,6 +245,8 @@ def cmd_select(args):
             if net not in low or net not in known:
                 sys.exit(f"drop_sweep: no deviation or known drop for {net}")
             threshold = known[net] if args.threshold is None else args.threshold
+            if args.limit is not None:
+                threshold = min(threshold, args.limit)
             chosen = {}
             for key, row in cells.items():
                 if float(row["drop_pct"]) - low[net] >= threshold:
@@ -522,6 +524,8 @@ def main():
     select.add_argument("--spread", type=int, default=0, help="also every Nth east interval's worst cell")
     select.add_argument("--threshold", type=float,
                         help="keep cells that may reach this drop, percent, in place of the largest known")
+    select.add_argument("--limit", type=float,
+                        help="keep cells that may reach this limit, percent, where the largest known lies above it")
 
     refine = sub.add_parser("refine")
     refine.add_argument("exact", help="results.csv of the exact solver")
