@@ -196,11 +196,13 @@ grid was rebuilt for any bump alignment. It raised six cases.
        a hierarchy shares the limit between levels applies to a block built
        of hardened partitions, and this one has none. The integration notes
        give how much of the 3% the block uses at the worst alignment found.
-       A finer sweep found 3.02% on VDD at 22 um east and 5 um north, over
-       the limit, where the south VDD row and the east VDD column fall off
-       the die. No fix was made. Sign-off was not run at every alignment.
-     - Sign-off ``closing`` (ir), ``make ir-alignments`` and the run record
-       Static drop between the sweep's steps.
+       A finer sweep found 3.02% on VDD at 22 um east and 5 um north, and
+       the sweep of every alignment 3.13% at 39.43 um east and 6.9 um north
+       on release 1.2. Release 1.3's M8 edit brings the first band under
+       3%, but the second still reads 3.11% (cases H1 to H6).
+     - Sign-off ``closing`` (ir), ``make ir-alignments``, and the run
+       records Static drop between the sweep's steps, Drop at every bump
+       alignment and Release 1.3: the grid ECO.
    * - 2
      - The plan did not say which supply the 3% is taken of. At the SS
        supply of 0.63 V, 19.5 mV would be 3.10%.
@@ -449,3 +451,82 @@ cases.
      - The fan-out report into the lanes, the floorplan and scan check, the
        scan flush and the clock report (run records Eight-lane derivative:
        trial and outline and first full pass).
+
+The drop at every bump alignment (release 1.3 and the derivative's grid) was
+read against the requirements, the released plan's power grid section and
+the run records of the drop at any alignment and of the finer sweep, and
+raised six cases. The derivative's grid is not yet redesigned, so the rows
+below cover release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - State
+     - Fix or rule
+     - Covered by
+   * - H1
+     - Moving the array north slides the feed points along their straps, so
+       one north sample in a feed set does not bound the set; at 22 um east
+       sign-off read 3.019 to 2.956% from 5 to 8 um north.
+     - serious, open
+     - One east shift in each interval of fixed feed set, which is exact;
+       each north interval sampled at both ends and every 1 um, and 0.25 um
+       around the worst cells. The 0.25 um samples at 39.43 um east jump by
+       up to 0.21 points, as each feed point's square takes in or drops an
+       M8 crossing, so no sampling step bounds the drop between samples; the
+       figures are the worst found.
+     - Run records Drop at every bump alignment and Release 1.3: the grid
+       ECO.
+   * - H2
+     - The estimate exceeded sign-off by 0.20 to 0.57 points depending on
+       the alignment and did not rank the derivative.
+     - serious, fixed for the releases
+     - The estimate takes each instance's power from one sign-off power
+       result and the kit's layer resistances. Its deviation from sign-off
+       was measured at ten cells of five alignments (0.35 to 0.84 points)
+       and from OpenROAD's solver at 391 cells (0.28 to 1.03); it only
+       rules cells out, and OpenROAD's solver, within 0.0003 points of
+       sign-off at all ten cells, solves every cell it cannot rule out.
+     - Calibration table and exact rounds of the run record Drop at every
+       bump alignment; the derivative is not yet swept.
+   * - H3
+     - M9 straps alternate nets at their closest pitch, so an edge pad's
+       strap cannot be kept on the die; vertical straps do nothing for a
+       lost south row.
+     - serious, ruled
+     - The M9 lever is dropped; the design case is priced on M8.
+     - Pricing of the run record Drop at every bump alignment.
+   * - H4
+     - Over the memories M8 is full and over the logic wider straps cut
+       stacks, and an ECO cannot add stacks.
+     - serious, open
+     - Release 1.3 draws the largest M8 change that keeps every stack and
+       wire. It gains 0.13 to 0.23 points at the three design cases, but
+       the band at 39.33 to 39.53 um east still reads 3.11%; that row is in
+       signoff/pending, the integration notes give the chip the windows to
+       avoid, and the next route is a grid change with a new layout.
+     - Release 1.3's stage, sweep and whole run (run record Release 1.3:
+       the grid ECO).
+   * - H5
+     - The whole runs, the alignment runs and a full proof sweep do not fit
+       one session.
+     - serious, open
+     - The sweep is a make target of its own for each layout
+       (``eco12-drop-sweep``, ``eco13-drop-sweep``); make signoff runs
+       release 1.3's whole run at its worst cell found. The targets were not
+       run end to end, the recorded worst cells are not judged again by
+       make signoff, and make signoff from a clean checkout was not run.
+     - Not covered yet.
+   * - H6
+     - Wider M8 over M7 wires changes their extraction; the superseded
+       releases' records show SIGNOFF PASS at one alignment.
+     - minor, fixed
+     - Release 1.3 rebuilds every view from its own database and reports
+       its routed insertion delay and skew; the README, the integration
+       notes and the run records mark the drop miss of releases 1.0 to
+       1.2.
+     - Release 1.3's views, stage log and the run record Release 1.3: the
+       grid ECO.

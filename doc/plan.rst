@@ -619,6 +619,22 @@ the specification, which assumes 5 and 2 mW in all, and it stands.
      - the rail stacks take few M3 to M7 tracks, and the memories' current
        passes through many cuts
 
+Release 1.3 widens M8 on release 1.2's routed layout as far as every stack
+and wire allows: the bundle straps and the VDD pin row straps to 0.40 and
+0.36 um, keeping 50 nm to the other net's stack pads and 64 nm between pin
+row straps, and a 0.40 um VDD strap on the free middle rail of each wide gap
+between bundles where it covers a stack of its rail. The drop is judged at
+every alignment by a sweep of one period of the array, one east shift for
+each interval of fixed feed set and north samples in each interval of fixed
+feed points, with OpenROAD's solver on every cell that a calibrated
+estimate cannot rule out (run record Drop at every bump alignment). The
+drop still exceeds 3% on VDD where the array's east offset lies between
+39.33 and 39.53 um: there the VDD bump column nearest the matrix memory
+u_mat_mem_2, at 164.4 um, feeds two straps instead of three, and the memory
+lies between two columns. Closing it needs more M8 or M9 conductance
+into the matrix memories than the routed layout leaves room for, so it is a
+grid change with a new layout.
+
 Clock tree
 ----------
 

@@ -287,3 +287,18 @@ before the clock tree. A record of each run stands beside this table.
      - not run
      - unchanged layouts
      - unchanged
+   * - 20-drop-every-alignment
+     - 9f181cd
+     - 3
+     - the drop over one whole period of bump alignments on release 1.2's
+       layout: the router's estimate at 9,372 cells, OpenROAD's solver at
+       182, sign-off's power and drop checks at five alignments; release
+       1.2 reads 3.126% on VDD at 39.43 um east, 6.9 um north; the M8
+       edit priced
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - unchanged layout
+     - unchanged
