@@ -21,8 +21,8 @@
 #   GRID_WIDEN_CLEARANCE   least distance from a new shape to any other M8 shape, um
 #   GRID_WIDEN_MIN_LENGTH  shortest piece that is drawn, um
 #   GRID_WIDEN_REGION      "x_low y_low x_high y_high" in um, or empty for the whole core
-#   GRID_GAP_NET           the net of the gap straps, or empty for none
-#   GRID_ROW_NETS          the nets whose pin row straps grow, or empty for none
+#   GRID_GAP_NET           the net of the gap straps
+#   GRID_ROW_NETS          the nets whose pin row straps grow
 
 set widen_block [ord::get_db_block]
 set widen_tech [ord::get_db_tech]
