@@ -160,6 +160,7 @@ signoff: finish views xcheck unit-link rules rules-four-state scan-shift floorpl
 	$(MAKE) ir-alignments
 	$(MAKE) eco-signoff
 	$(MAKE) eco12-signoff
+	$(MAKE) eco13-signoff
 	$(MAKE) dpda8-signoff
 
 # Power and drop at the other alignments of the bump array

@@ -8,8 +8,9 @@ fabric reaches the packet link on the south edge. Each figure below names
 its run and commit as the README's table of targets does. Most come from
 release 1.0, built from a clean checkout of commit e8737d2 by ``make
 signoff`` and judged by the sign-off run ``release``.
-The README gives the state of sign-off. Releases 1.1 and 1.2 (sections
-Release 1.1 and Release 1.2) change only what those sections list.
+The README gives the state of sign-off. Releases 1.1, 1.2 and 1.3
+(sections Release 1.1, Release 1.2 and Release 1.3) change only what those
+sections list.
 
 Release 1.1
 -----------
@@ -156,6 +157,62 @@ bench run ``resync`` follows this procedure in 40 rounds of random traffic.
      - scripts/clock_report.tcl in ``make eco12-route``, 7837172
 
 The other figures of release 1.1 hold for release 1.2 unless this table
+gives them again.
+
+Release 1.3
+-----------
+
+Release 1.3 changes the power grid only, so that the block's static drop
+holds 3% per rail at every alignment of the bump array below (section
+Power). It is release 1.2's final layout with supply shapes added on M8:
+the M8 bundle straps are 80 nm wider, the VDD straps over the pin rows of
+the head and tail and matrix memories too, and 99 short VDD straps fill
+free rails between bundles (run record Release 1.3: the grid ECO). No cell,
+pin, signal wire, via, M9 strap or scan chain changes, and the function is
+release 1.2's. ``make eco13-views`` builds its views in build/eco13/views.
+
+For 1.3 the chip takes every view again, because M8 over M7 wires changes
+their extraction: the merged GDS, netlist, SPEF at both corners and SDC of
+each mode from build/eco13/views, and the LEF and both Liberty views
+committed in eco13/views. eco13/views/dpda.lef equals release 1.2's apart
+from its first line, since the M8 shapes lie inside the block's M8
+obstruction. The netlist, pins, pin order, chains, polarities and the
+firmware's view are release 1.2's (section Release 1.2).
+
+.. list-table:: Release 1.3 against release 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+     - Run, commit
+   * - M8 added
+     - 
+     - 8,680 um2 in 2,698 pieces
+     - ``make eco13``, 4b7d235
+   * - ``compute_clk`` insertion delay at SS and FF
+     - 335.4 ps, 198.7 ps (routed, before fill)
+     - 337.5 ps, 200.1 ps (final)
+     - scripts/clock_report.tcl in ``make eco12-route`` and ``make
+       eco13``, 4b7d235
+   * - ``compute_clk`` skew at SS and FF
+     - 30.8 ps, 16.6 ps
+     - 30.7 ps, 16.7 ps
+     - as above
+   * - Power on the workload, TT
+     - 129.4 mW
+     - 129.4 mW (129.44)
+     - sign-off power check, ``dpda_eco13-power``
+   * - Worst static drop over every alignment, VDD
+     - 3.126% at 39.43 um east, 6.9 um north (sign-off), over the limit
+     - 3.105% at 39.43 um east, 6 um north (sign-off ``dpda_eco13``), over the limit
+     - run records Drop at every bump alignment and Release 1.3
+   * - Worst static drop over every alignment, VSS
+     - 2.72% at 1 um east, 18.75 um north (sign-off)
+     - 2.41% at 3.73 um east, 14.5 um north (OpenROAD's solver)
+     - as above
+
+The other figures of release 1.2 hold for release 1.3 unless this table
 gives them again.
 
 Outline and pins
@@ -356,26 +413,63 @@ how much of the 3% the block uses.
      - 2.66% (18.6 mV)
      - 3% (21 mV)
      - ``make ir-alignments``, e8737d2
-   * - Block drop at the worst alignments found by the finer sweep (22 um
-       east, 5 um north for VDD, 1 um east, 18.75 um north for VSS)
-     - **3.02% (21.1 mV), over the limit**
-     - 2.73% (19.1 mV)
+   * - Block drop, worst alignment found over every alignment, releases
+       1.0 to 1.2 (release 1.2 swept; 39.43 um east, 6.9 um north for VDD,
+       1 um east, 18.75 um north for VSS)
+     - **3.13% (21.9 mV), over the limit**
+     - 2.72% (19.0 mV)
      - 3% (21 mV)
-     - run record Static drop between the sweep's steps, 1916708
-   * - 3% less the larger of the rows above
-     - none: -0.02% (-0.13 mV)
-     - 0.27% (1.9 mV)
-     - 
-     - 
+     - sign-off ``dpda_eco12-cal-39.43_6.9043`` and
+       ``dpda_eco12-cal-1_18.75``, run record Drop at every bump
+       alignment, 9f181cd
+   * - Block drop, worst alignment found, release 1.3 (39.43 um east, 6 um
+       north for VDD; 3.73 um east, 14.5 um north for VSS)
+     - **3.11% (21.7 mV), over the limit**
+     - 2.41% (16.9 mV)
+     - 3% (21 mV)
+     - sign-off ``dpda_eco13`` (VDD), 20905e2; OpenROAD's solver (VSS),
+       run record Release 1.3: the grid ECO
 
-The worst alignment was found by the router's drop estimate over 16
-alignments in 12.5 um steps (the run record Static drop at any bump
-alignment). A finer sweep then found alignments at which the block alone
-exceeds the 3% on VDD, near 22 um east and 5 um north, where a bump row and
-column fall just off the block. The chip's bump map should keep its VDD bumps
-clear of that offset, or add a feed to the block's south-east corner, until
-the grid is changed. The drop rests on the memories' Liberty power plus the
-specification's figures, so it is an estimate.
+The worst alignments are found by a sweep of one whole period of the array
+(run record Drop at every bump alignment): an alignment in every interval
+of east shifts over which the set of fed straps stays the same, north
+samples 1 um apart, and OpenROAD's solver, which reads within 0.0003 points
+of sign-off, on every cell that a calibrated estimate cannot rule out. The
+drop jumps by up to 0.2 points as the north shift moves by 0.25 um, so
+these figures are the worst found, not bounds.
+
+The block alone exceeds 3% on VDD when the array's east offset (the x of a
+VSS bump, modulo 50 um, from the block's west edge) lies in one of these
+windows, in which the VDD bump pads cover fewer straps near a matrix
+memory:
+
+.. list-table:: East offsets that the chip's bump array should avoid
+   :header-rows: 1
+
+   * - Release
+     - East offset, modulo 50 um
+     - Worst found there
+     - Memory at the worst node
+   * - 1.0 to 1.2
+     - 22.13 to 23.33 um, and 39.33 to 39.53 um
+     - 3.03% and 3.13% on VDD
+     - u_mat_mem_3, u_mat_mem_2
+   * - 1.3
+     - 39.33 to 39.53 um
+     - 3.11% on VDD (north offsets 6 to 6.75 um; other north offsets
+       there read up to 2.90% at 1 um samples, not sampled finer)
+     - u_mat_mem_2
+
+Keep the east offset away from these windows. Beside them the solved
+alignments read at most 2.97% (21.73 to 22.13 um) and 2.85% (39.53 to 40.93
+um) on releases 1.0 to 1.2, and at most 2.80% on release 1.3; the
+intervals from 23.33 to 24.53 um and from 38.33 to 39.33 um were not
+solved: the first calibration of the estimate ruled them out, and the wider
+deviation seen later does not. For release 1.3 near 23 um east the solver
+read at most 2.80% at 1 um north samples; finer samples were not taken
+there. The drop rests on the
+memories' Liberty power plus the specification's figures, so it is an
+estimate, and the chip's own drop to the bumps adds to it.
 
 Clocks
 ------

@@ -302,3 +302,16 @@ before the clock tree. A record of each run stands beside this table.
      - not run
      - unchanged layout
      - unchanged
+   * - 21-release-1.3
+     - 20905e2
+     - 3
+     - release 1.3, the M8 grid ECO on release 1.2's final layout: stage,
+       sweep (worst found 3.105% on VDD at 39.43 um east, 6 um north) and
+       whole run, SIGNOFF OPEN with the drop pending; CI 31.7 minutes
+     - sign-off +25.3
+     - 0
+     - sign-off +6.1
+     - none
+     - 0 (sign-off DRC passes)
+     - 92,390
+     - 14,415 cells, 55,980 die

@@ -71,3 +71,21 @@ dpda_eco12,synth_cells,81286
 dpda_eco12,timed_endpoints,68454
 dpda_eco12,update_cycles_over_bound,0.889657
 dpda_eco12,wire_length_um,636821
+dpda_eco13,bench_lanes,3
+dpda_eco13,bench_update_cycles,119214
+dpda_eco13,bench_update_end_ns,89933
+dpda_eco13,bench_update_start_ns,1627
+dpda_eco13,cell_area_um2,14415.1
+dpda_eco13,core_area_um2,54942.3
+dpda_eco13,die_area_um2,55980.4
+dpda_eco13,excepted_endpoints,616
+dpda_eco13,exceptions,26
+dpda_eco13,hold_slack_ns,0.006076
+dpda_eco13,max_delays_ns,0.6
+dpda_eco13,period_ns,0.7407
+dpda_eco13,power_mw,129.436
+dpda_eco13,setup_slack_ns,0.025265
+dpda_eco13,synth_cells,81286
+dpda_eco13,timed_endpoints,68454
+dpda_eco13,update_cycles_over_bound,0.889657
+dpda_eco13,wire_length_um,636821
