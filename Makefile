@@ -31,6 +31,11 @@ export SHIFT_SDC_FILE = $(CURDIR)/$(SHIFT_SDC)
 
 .PHONY: all synth floorplan place cts route finish views equivalence equivalence-route early floorplan-check grid-estimate power-sources ir-alignments pictures signoff ci ci-function ci-flow slvt xcheck unit-link rules rules-four-state clean FORCE
 .DEFAULT_GOAL := all
+
+# Drop a target whose recipe fails
+# A stage script that stops on a check after writing its database leaves no layout that a
+# later make would take as built.
+.DELETE_ON_ERROR:
 all: finish
 
 # Content stamps

@@ -216,7 +216,10 @@ foreach corner {slow fast} {
 }
 
 # Measure the arrivals right after the tree
+# The caps hold for the routed clock. Here the wires are estimated from placement, and the
+# estimate can read either side of the routed figure, so it is reported and not judged.
 set clock_report_tag 4_1_tree
+set clock_report_judged 0
 source [file join $project_dir scripts clock_report.tcl]
 write_db $results_dir/4_1_tree.odb
 
@@ -248,6 +251,7 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set clock_report_tag 4_cts
 source [file join $project_dir scripts clock_report.tcl]
+set clock_report_judged 1
 
 # Save the tree
 write_db $results_dir/4_cts.odb

@@ -41,6 +41,9 @@ set clock_name compute_clk
 if {![info exists clock_report_tag]} {
   set clock_report_tag [setting_from_env CLOCK_REPORT_TAG [file rootname [file tail $layout_file]]]
 }
+if {![info exists clock_report_judged]} {
+  set clock_report_judged 1
+}
 set insertion_limit [setting_from_env CLOCK_INSERTION_LIMIT 380]
 set skew_limit [setting_from_env CLOCK_SKEW_LIMIT 60]
 foreach value [list $insertion_limit $skew_limit] {
@@ -100,7 +103,7 @@ proc sink_group {pin_name} {
 # Collect the clock sinks
 # Clock gates are not sinks. A cell that drives a clock is left out.
 set sinks {}
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock [get_clocks $clock_name] -clock_pins] {
   set cell [$pin instance]
   set drives_clock 0
   foreach out [get_pins -of_objects $cell -filter "direction == output"] {
@@ -126,10 +129,12 @@ set summary {}
 foreach corner {slow fast} {
   array unset group_arrivals
   set arrivals {}
+  set unread {}
   foreach pin_name $sinks {
     set pin [get_pins $pin_name]
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     if {![regexp "\\($clock_name \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend unread $pin_name
       continue
     }
     lappend arrivals $late
@@ -137,6 +142,12 @@ foreach corner {slow fast} {
   }
   if {[llength $arrivals] == 0} {
     error "clock_report: no arrivals of $clock_name at corner $corner"
+  }
+
+  # Fail on a sink whose arrival could not be read
+  if {[llength $unread] > 0} {
+    set pass 0
+    lappend summary "clock_report: $clock_report_tag $corner FAIL, [llength $unread] sinks with no readable arrival, first [lindex $unread 0]"
   }
 
   # Report each group
@@ -221,8 +232,15 @@ close $channel
 puts [join $lines \n]
 puts [join $summary \n]
 puts "clock_report: wrote $report_file"
-set ::clock_report_pass $pass
 
-if {$clock_report_alone && !$pass} {
-  exit 1
+# Stop the session on a miss
+# A stage that sources this script then fails. An estimate from placement is reported and
+# not judged.
+if {!$pass && !$clock_report_judged} {
+  puts "clock_report: $clock_report_tag is an estimate before routing, not judged"
+} elseif {!$pass} {
+  if {$clock_report_alone} {
+    exit 1
+  }
+  error "clock_report: $clock_report_tag FAIL, see $report_file"
 }
