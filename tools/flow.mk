@@ -11,6 +11,7 @@ run_synthesis     = $(SYNTHESIS_TOOL) tools/synth.tcl
 # which only it reads. DEF is written beside every database for other tools.
 LAYOUT_TOOL      := laypnr
 run_layout        = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(LOGS)/$(1).log $(2)
+run_layout_log    = $(LAYOUT_TOOL) -no_init -no_splash -exit -threads $(NUM_CORES) -log $(1) $(2)
 
 # Equivalence
 EQUIVALENCE_TOOL := eqcheck
@@ -29,6 +30,7 @@ XCHECK_DIR       ?= build/xcheck
 XCHECK_SEED      ?= 1
 XCHECK_ARGS      ?=
 run_xcheck        = $(SIMULATOR_TOOL) sim -f tests/xcheck/dpda_xcheck.f --top dpda_xcheck_tb --seed $(XCHECK_SEED) --threads $(NUM_CORES) $(XCHECK_ARGS)
+run_xcheck_files  = $(SIMULATOR_TOOL) sim -f $(1) --top dpda_xcheck_tb --seed $(XCHECK_SEED) --threads $(NUM_CORES) $(XCHECK_ARGS)
 
 .PHONY: xcheck-sim
 xcheck-sim:
