@@ -18,9 +18,6 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Scan shift held on, so every clock gate is open and no memory is accessed.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_inputs]

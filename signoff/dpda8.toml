@@ -61,6 +61,12 @@ modes = ["func"]
 reason = "asynchronous reset pins, each synchronized in both domains"
 
 [[crossing]]
+scheme = "reset"
+from = ["compute_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "the same reset pins and synchronizers in shift mode, where scan_en is timed as a signal rather than held by case analysis"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_link.u_in_fifo.write_gray", "u_link.u_in_fifo.read_gray", "u_link.u_out_fifo.write_gray", "u_link.u_out_fifo.read_gray", "u_link.compute_ready", "u_link.fabric_ready"]
 gated_by = ["u_link.u_compute_ready_sync.q*", "u_link.u_fabric_ready_sync.q*", "u_*reset*sync.second_stage*"]
