@@ -159,13 +159,11 @@ pictures: $(RESULTS)/3_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_FILE=$(RESULTS)/3_place.def openroad -no_init -no_splash -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_FILE=$(RESULTS)/3_place.def HEAT_MAP="Estimated Congestion (RUDY)" PICTURE_FILE=$(RESULTS)/3_place_congestion.png openroad -no_init -no_splash -exit scripts/picture.tcl
 
-signoff: finish views xcheck unit-link rules rules-four-state scan-shift floorplan-check
-	tclsh scripts/slvt_share.tcl $(RESULTS)/6_final.def
-	signoff run $(SIGNOFF) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
-	$(MAKE) ir-alignments
-	$(MAKE) eco-signoff
-	$(MAKE) eco12-signoff
-	$(MAKE) eco13-signoff
+# The current releases, release 1.4 and the eight-lane derivative, from empty: each with the
+# project's own checks and its whole sign-off run, one after the other. Releases 1.0 to 1.3
+# were built and signed off by the make signoff of their own commits.
+signoff:
+	$(MAKE) rel14-signoff
 	$(MAKE) dpda8-signoff
 
 # Power and drop at the other alignments of the bump array
@@ -196,60 +194,42 @@ unit-link:
 	BUILD_DIR=$(CURDIR)/build/link JOBS=$(NUM_CORES) tests/unit/link/run.sh
 
 # What CI runs
-# The function checks run beside the flow, which takes eight threads at full size through
-# detailed routing, with the early check and the floorplan and scan check on the placed
-# design, and equivalence of the routed netlist at the end. The ECOs of releases 1.1 and 1.2
-# follow each part in turn: their function checks on the patched design, and their stages on
-# the routed layout with equivalence of their netlists. Release 1.3's grid ECO follows on
-# release 1.2's final layout, with equivalence of its final netlist; its function is release
-# 1.2's, which the function checks cover. The rules benches of releases 1.0 and
-# 1.2 follow the function checks, in both simulators. The eight-lane derivative follows the
-# flow branch once its cores are free: its flow through detailed routing with the early and
-# floorplan checks, equivalence of its routed netlist, its function checks and its rules
-# benches. The layout checks of sign-off, the scan flush, the unit benches and the four-state
-# check after reset run in make signoff.
+# The function checks of release 1.4 run beside its flow, which takes eight threads at full
+# size through detailed routing, with the early check on the placed design and equivalence of
+# the routed netlist at the end. The grid edit and the equivalence of the final netlist
+# follow, then the eight-lane derivative through detailed routing with its early and
+# floorplan checks and the equivalence of its routed netlist, and its function checks. The
+# rules benches of both run in both simulators. The layout checks of sign-off, the scan
+# flush and the four-state check after reset run in make signoff.
 CI_FLOW_CORES    := 8
 CI_FUNCTION_JOBS ?= $(shell jobs=$$(( $$(nproc) - $(CI_FLOW_CORES) )); echo $$(( jobs < 2 ? 2 : (jobs > 6 ? 6 : jobs) )))
 
 ci:
 	@mkdir -p $(SIGNOFF_OUT)
-	$(MAKE) eco-src eco12-src dpda8-src
+	$(MAKE) rel14-src dpda8-src
 	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
 	@mkdir -p $(SIGNOFF_OUT)
 	@date +"ci: function checks start %T"
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(SIGNOFF_OUT)/ci-function \
-	  > $(SIGNOFF_OUT)/ci-function.log 2>&1 || { tail -n 40 $(SIGNOFF_OUT)/ci-function.log; exit 1; }
-	tail -n 12 $(SIGNOFF_OUT)/ci-function.log
+	$(MAKE) rel14-ci-function
 	@date +"ci: function checks end %T"
-	$(MAKE) eco-ci-function
-	@date +"ci: ECO function checks end %T"
-	$(MAKE) eco12-ci-function
-	@date +"ci: 1.2 ECO function checks end %T"
-	$(MAKE) rules rules-four-state eco12-rules eco12-rules-four-state NUM_CORES=$(CI_FUNCTION_JOBS)
+	$(MAKE) rel14-rules rel14-rules-four-state NUM_CORES=$(CI_FUNCTION_JOBS)
 	@date +"ci: rules benches end %T"
 
 ci-flow:
 	@date +"ci: flow start %T"
-	$(MAKE) place NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) rel14-place NUM_CORES=$(CI_FLOW_CORES)
 	@date +"ci: placed %T"
-	$(MAKE) early floorplan-check
-	@date +"ci: early and floorplan checks end %T"
-	$(MAKE) route NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) rel14-early
+	@date +"ci: early check end %T"
+	$(MAKE) rel14-route NUM_CORES=$(CI_FLOW_CORES)
 	@date +"ci: routed %T"
-	$(MAKE) equivalence-route NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) rel14-equivalence-route NUM_CORES=$(CI_FLOW_CORES)
 	@date +"ci: equivalence end %T"
-	$(MAKE) eco-route NUM_CORES=$(CI_FLOW_CORES)
-	@date +"ci: ECO routed %T"
-	$(MAKE) eco-equivalence-route NUM_CORES=$(CI_FLOW_CORES)
-	@date +"ci: ECO equivalence end %T"
-	$(MAKE) eco12-route NUM_CORES=$(CI_FLOW_CORES)
-	@date +"ci: 1.2 ECO routed %T"
-	$(MAKE) eco12-equivalence-route NUM_CORES=$(CI_FLOW_CORES)
-	@date +"ci: 1.2 ECO equivalence end %T"
-	$(MAKE) eco13-ci-flow NUM_CORES=$(CI_FLOW_CORES)
-	@date +"ci: 1.3 grid ECO and its equivalence end %T"
+	$(MAKE) rel14 NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) rel14-equivalence-final NUM_CORES=$(CI_FLOW_CORES)
+	@date +"ci: grid edit and equivalence of the final netlist end %T"
 	$(MAKE) dpda8-place NUM_CORES=$(CI_FLOW_CORES)
 	$(MAKE) dpda8-early dpda8-floorplan-check
 	@date +"ci: eight-lane derivative placed and checked %T"
@@ -263,9 +243,7 @@ ci-flow:
 	@date +"ci: eight-lane derivative rules benches end %T"
 
 clean:
-	rm -rf $(RESULTS) $(ECO) $(ECO12) $(ECO13) $(DPDA8) $(SWEEP_OUT)
+	rm -rf $(RESULTS) $(REL14) $(DPDA8)
 
-include eco/eco.mk
-include eco12/eco12.mk
-include eco13/eco13.mk
+include rel14/rel14.mk
 include dpda8/dpda8.mk

@@ -1,8 +1,8 @@
 # Eight-lane derivative dpda8
-# Release 1.2's function with LANES = 8, in an outline of its own. It is built from
+# Release 1.4's function with LANES = 8, in an outline of its own. It is built from
 # empty in build/dpda8 by the release flow's stage scripts, with the derivative's
 # outline and floorplan settings in dpda8/settings.tcl, so that no edit here reruns
-# a stage of releases 1.0 to 1.2.
+# a stage of release 1.4.
 
 DPDA8            := build/dpda8
 DPDA8_SRC        := $(DPDA8)/src
@@ -27,10 +27,10 @@ DPDA8_LAYOUT_COMMON := $(filter-out $(FUNC_SDC) $(SHIFT_SDC),$(LAYOUT_COMMON)) $
 
 dpda8: dpda8-finish
 
-# Source copy: release 1.2's patched sources with the derivative's lane-count package
+# Source copy: release 1.4's sources with the derivative's lane-count package
 dpda8-src: $(DPDA8_STAMPS)/src
 $(DPDA8_STAMPS)/src: dpda8/prepare.py dpda8/dpda_params.sv $(wildcard dpda8/rtl.patch dpda8/tb.patch) \
-                     eco12/prepare.py eco/prepare.py eco/rtl.patch eco/tb.patch eco/bench.json eco12/rtl.patch \
+                     rel14/prepare.py rel14/rtl.patch $(wildcard rel14/tb.patch rel14/bench.json) eco12/prepare.py eco/prepare.py eco/rtl.patch eco/tb.patch eco/bench.json eco12/rtl.patch \
                      $(wildcard eco12/tb.patch eco12/bench.json) design.json $(RTL_FILES) $(wildcard tb/*.sv) \
                      tests/xcheck/dpda_xcheck.f
 	@mkdir -p $(DPDA8_STAMPS)
@@ -38,7 +38,7 @@ $(DPDA8_STAMPS)/src: dpda8/prepare.py dpda8/dpda_params.sv $(wildcard dpda8/rtl.
 	@touch $@
 $(filter $(DPDA8_SRC)/%,$(DPDA8_RTL_FILES)) $(DPDA8_SRC)/design.json $(DPDA8_SRC)/dpda_xcheck.f: $(DPDA8_STAMPS)/src ;
 
-# Release 1.2's constraints: the release SDC of each mode with the synchronizer bound
+# Release 1.4's constraints: the release SDC of each mode with the synchronizer bound
 $(DPDA8)/dpda_%.sdc: constraints/dpda_%.sdc eco12/dpda_%.sdc
 	@mkdir -p $(DPDA8)
 	cat $^ > $@.new

@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
 """Source copy of the eight-lane derivative.
 
-Writes release 1.2's patched copy (release 1.0's RTL and bench with both ECO
-patches) to the output folder, applies the derivative's own patches when they
-exist, and points the design's file lists at the derivative's lane-count
+Writes release 1.4's copy (release 1.0's RTL and bench with the patches of
+releases 1.1, 1.2 and 1.4) to the output folder, applies the derivative's own
+patches when they exist, and points the design's file lists at the derivative's lane-count
 package in place of the release one. A file is rewritten only when its content
 changes, so make reruns only what changed.
 """
@@ -29,11 +29,11 @@ def main():
     out = arguments.out.rstrip("/")
     prefix = out + "/"
 
-    result = subprocess.run([sys.executable, "eco12/prepare.py", "--out", out])
+    result = subprocess.run([sys.executable, "rel14/prepare.py", "--out", out])
     if result.returncode != 0:
-        sys.exit("prepare: FAIL release 1.2's copy was not written")
+        sys.exit("prepare: FAIL release 1.4's copy was not written")
 
-    # The derivative's own patches, applied after release 1.2's
+    # The derivative's own patches, applied after release 1.4's
     for patch in PATCHES:
         if os.path.exists(patch):
             apply_patch(out, patch)

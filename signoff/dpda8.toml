@@ -13,7 +13,7 @@ synth = "build/dpda8/1_synth.v"
 def = "build/dpda8/$layout.def"
 gds = "build/dpda8/$layout.gds"
 
-# Each mode reads release 1.2's constraints: the release SDC, then the bound on the
+# Each mode reads release 1.4's constraints: the release SDC, then the bound on the
 # taken-count synchronizer
 [[mode]]
 name = "func"
@@ -69,7 +69,7 @@ reason = "the same reset pins and synchronizers in shift mode, where scan_en is 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_link.u_in_fifo.write_gray", "u_link.u_in_fifo.read_gray", "u_link.u_out_fifo.write_gray", "u_link.u_out_fifo.read_gray", "u_link.compute_ready", "u_link.fabric_ready"]
-gated_by = ["u_link.u_compute_ready_sync.q*", "u_link.u_fabric_ready_sync.q*", "u_*reset*sync.second_stage*"]
+gated_by = ["u_link.u_compute_ready_sync.q*", "u_link.u_fabric_ready_sync.q*", "u_compute_reset_sync.second_stage*", "u_fabric_reset_sync.q*"]
 reason = "Gray pointers and ready flags through two-flop synchronizers; each side clears its pointer synchronizers while it sees the other side's ready flag low"
 
 [[crossing]]

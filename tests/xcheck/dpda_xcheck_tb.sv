@@ -96,23 +96,29 @@ module dpda_xcheck_tb;
     end
   end
 
-  // Count fabric edges since compute_rst_n fell
+  // Count fabric edges since each reset pin fell
   int compute_low_edges;
+  int fabric_low_edges;
 
   always @(posedge fabric_clk) begin
     if (compute_rst_n)
       compute_low_edges = 0;
     else
       compute_low_edges++;
+    if (fabric_rst_n)
+      fabric_low_edges = 0;
+    else
+      fabric_low_edges++;
   end
 
   // Check the outputs in the middle of every fabric cycle
-  // A compute reset reaches the fabric side through a synchronizer, so the
-  // link may stay open for up to three fabric edges after the pin falls.
+  // Both resets reach the port through synchronizers, so the link may stay
+  // open for up to three fabric edges after either pin falls.
   always @(negedge fabric_clk) begin
-    if (reset_seen && (!fabric_rst_n || (!compute_rst_n && compute_low_edges >= 3)) && link_in_ready !== 1'b0)
+    if (reset_seen && ((!fabric_rst_n && fabric_low_edges >= 3) || (!compute_rst_n && compute_low_edges >= 3))
+        && link_in_ready !== 1'b0)
       fail($sformatf("link_in_ready is %b while a reset is low", link_in_ready));
-    if (reset_seen && !fabric_rst_n && link_out_valid !== 1'b0)
+    if (reset_seen && !fabric_rst_n && fabric_low_edges >= 3 && link_out_valid !== 1'b0)
       fail($sformatf("link_out_valid is %b while fabric_rst_n is low", link_out_valid));
     if (reset_seen && compute_rst_n && fabric_rst_n) begin
       checked_cycles++;
