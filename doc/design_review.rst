@@ -168,11 +168,14 @@ and two were already ruled on by the specification.
      - A fabric reset after 12 words of a COEFFS packet left the compute
        side to send word 13 as the first word after the link reopened.
      - already handled
-     - The compute side abandons the packet when the link closes, drops
-       COEFFS with its UPDATE_DONE and clears coefficients unsent, and the
-       command decoder returns to a header (interface, section Resets).
-     - Bench run ``resets``: a fabric reset in the middle of COEFFS and in
-       the middle of a four-word command, each followed by a header check.
+     - The compute side keeps COEFFS with its UPDATE_DONE, and coefficients
+       unsent stays set, until the port has taken UPDATE_DONE. It sends the
+       packet again whole once the link reopens, and the command decoder
+       returns to a header (interface, section Packets across a fabric
+       reset).
+     - Bench run ``resets``: a fabric reset after 12 words of COEFFS, which
+       then comes again whole with its UPDATE_DONE, and one in the middle of
+       a four-word command, each followed by a header check.
 
 A third review read the plan's sections Port budgets and Power grid after the
 grid was rebuilt for any bump alignment. It raised six cases.

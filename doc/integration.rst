@@ -641,15 +641,19 @@ or from none.
 Resets
 ------
 
-Both resets are asynchronous and active low. Each one acts at once in its
-domain. The other domain sees it through a two-flop synchronizer, within
-three cycles of its clock, on assertion as on release.
+Both resets are asynchronous and active low. ``compute_rst_n`` acts at once
+in the compute domain. ``fabric_rst_n`` acts in the fabric domain at the
+second ``fabric_clk`` edge at which its two-flop synchronizer holds the pin
+low, so the link port closes at an edge and the block counts exactly the
+words that the port showed taken. Each domain sees the other's pin through a
+two-flop synchronizer, within three cycles of its clock, on assertion as on
+release. Releases 1.0 to 1.3 clear the fabric domain at once.
 
 .. list-table::
    :header-rows: 1
 
    * - Reset
-     - Clears at once
+     - Clears
      - Seen by the other domain
      - Minimum low time
    * - ``compute_rst_n``
@@ -692,8 +696,10 @@ xcheck``, e8737d2).
      - lost, and the block expects a header next. Send a cut WRITE again in
        full.
    * - outbound packet
-     - finished with zero words, then ABORTED
-     - abandoned. A cut COEFFS packet is dropped with its UPDATE_DONE.
+     - if cut, finished with zero words, then ABORTED
+     - kept, and sent whole once the link reopens unless the port took all of
+       its words before it closed. COEFFS and its UPDATE_DONE count as one
+       packet. Releases 1.0 and 1.1 abandon it.
    * - registers
      - reset
      - kept

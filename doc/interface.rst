@@ -6,9 +6,13 @@ configuration registers, arm a capture, start an update and read back the
 coefficients, all as packets of 64-bit words on ``fabric_clk``. The capture
 streams arrive on ``compute_clk`` from the abutting datapath. This document
 gives everything that you see at the ports, fully enough to verify the block
-from it. The algorithm and number formats are in the plan. It covers release
-1.0 and release 1.1, which adds read-back of the configuration registers
-(READ select 12), and it says where the two releases differ.
+from it. The algorithm and number formats are in the plan. It covers
+releases 1.0 to 1.4 and says where they differ. Release 1.1 adds read-back of
+the configuration registers (READ select 12), and release 1.2 keeps every
+reply and event packet across a fabric reset. Release 1.3 changes only the
+power grid, so it behaves as release 1.2. Release 1.4 takes the fabric reset
+at ``fabric_clk`` edges, so that the port and the block agree on every word
+at every phase of the reset (section Packets across a fabric reset).
 
 Ports
 -----
@@ -319,13 +323,15 @@ returns zero data for select 12 as for any select above 11.
 Capture
 -------
 
-After CAPTURE the capture is armed within 20 ns of the last word of the
-CAPTURE packet being accepted on the link. Both streams start counting in the
-first cycle after that in which ``cap_fb_valid`` is high. From that cycle on,
-the block drops the first SKIP_FB samples with ``cap_fb_valid`` high and
-stores the next 2,048 at addresses 0 to 2047 of the feedback memory, and it
-drops the first SKIP_PD samples with ``cap_pd_valid`` high and stores the next
-2,048 in the predistorter memory. A predistorter sample in the starting cycle
+After CAPTURE the capture is armed within 20 ns of its header being accepted
+on the link, or within 13 ns of the release of the last held command ahead of
+it or of the CAPTURE itself (section Requests that meet), whichever is later.
+Both streams start counting in the first cycle after that in which
+``cap_fb_valid`` is high. From that cycle on, the block drops the first
+SKIP_FB samples with ``cap_fb_valid`` high and stores the next 2,048 at
+addresses 0 to 2047 of the feedback memory, and it drops the first SKIP_PD
+samples with ``cap_pd_valid`` high and stores the next 2,048 in the
+predistorter memory. A predistorter sample in the starting cycle
 counts, and one before it does not.
 
 The pairing of the two stored streams therefore depends only on the skip
@@ -336,8 +342,12 @@ sample k, skip counts of zero store feedback k with predistorter k at every
 phase of the command. With predistorter sample k one cycle before feedback
 sample k instead, the same counts store feedback k with predistorter k + 1,
 and SKIP_FB one above SKIP_PD pairs them again. Samples are not stored outside
-a capture, and never while the compute domain is in reset. CAPTURE_DONE is
-queued when both streams are complete.
+a capture, and never while the compute domain is in reset.
+
+CAPTURE_DONE is queued at the second ``compute_clk`` edge after the edge that
+samples the last stored sample of the later stream. From release 1.2, if the
+CAPTURE_DONE of an earlier capture has not been taken by then, it is queued
+within 4.3 ns of the ``fabric_clk`` edge at which the port takes that one.
 
 Update
 ------
@@ -368,6 +378,16 @@ the outbound path held eleven words. For the same reason back-to-back READs
 get one reply every nine ``fabric_clk`` cycles with the link taking every
 word, where releases 1.0 and 1.1 give one every three, which fills the link
 (bench run ``resync``, 48 READs).
+
+A CAPTURE, UPDATE or READ that would be refused with BUSY needs the reply
+slot as well, so it is held in the same way. A held command is judged again
+in every ``compute_clk`` cycle, and it runs without a reply as soon as it no
+longer needs one. A CAPTURE held behind a reply therefore goes ahead without
+BUSY once the capture before it has queued its CAPTURE_DONE. From release
+1.2 a held command is released at the ``fabric_clk`` edge at which the port
+takes the last word of the packet that it waits for (the reply before it, or
+UPDATE_DONE for a READ), or when it goes ahead without a reply, if that comes
+first.
 
 .. list-table::
    :header-rows: 1
@@ -407,15 +427,27 @@ word, where releases 1.0 and 1.1 give one every three, which fills the link
      - no capture runs
      - ignored
 
+Where a row with BUSY applies, BUSY is the outcome.
+
 A command with ``LEN`` above zero acts on its header and skips its payload.
 A READ with a select above 12 returns zero data, and neither it nor a READ
 with select 12 touches a memory. The READ argument, bits 47:0, is echoed in
 full. A capture or an update counts as running until its event packet is
 queued, so further commands of its kind are refused with BUSY until then.
 
-Outbound packets are never interleaved. COEFFS is always followed directly by
-its UPDATE_DONE. Between other packets that wait at the same time the order is
-free, and replies keep the order of their commands.
+Outbound packets are never interleaved. COEFFS is followed directly by its
+UPDATE_DONE, except at a compute reset (section Resets). Between other
+packets that wait at the same time the order is free, and replies keep the
+order of their commands.
+
+From release 1.2 a reply's header is on ``link_out`` within 28 ns of its
+command's header being accepted, or of the release of the last held command
+ahead of it or of the command itself, whichever is later. Add 2 ns for every
+``fabric_clk`` cycle in which the port holds another word meanwhile, whether
+it is taken or waits for ``link_out_ready``. For every fabric reset
+meanwhile, add the time from edge c to 21 ns after edge o (section Packets
+across a fabric reset), because the block sends its kept packets again from
+the start.
 
 Memory read path
 ----------------
@@ -460,7 +492,8 @@ configuration register. It is meant for test and bring-up.
      - head and tail copies
      - 128
      - 64
-     - word 8b + i holds u_b(i) in bits 31:0 and u_b(2041 + i) in bits 63:32
+     - word 8b + i, for i = 0 to 6, holds u_b(i) in bits 31:0 and
+       u_b(2041 + i) in bits 63:32
    * - 12
      - registers, release 1.1
      - 3
@@ -470,10 +503,12 @@ configuration register. It is meant for test and bring-up.
 
 Stream words hold the sample in bits 31:0 and zero in bits 38:32. A
 correlation word holds the real part in bits 47:0 and the imaginary part in
-bits 95:48, both 48-bit two's complement. The order of correlations is given
-in the plan. Addresses beyond the table read unspecified data, and so does a
-memory before the step that writes it. For select 12 every other bit of the
-128 reads zero, and so does every other word address.
+bits 95:48, both 48-bit two's complement, and zero in bits 127:96. The order
+of correlations is given in the plan. Addresses beyond the table read
+unspecified data, and so does a memory before the step that writes it.
+Words 8b + 7 and 32 to 127 of the head and tail copies are never written, so
+they read unspecified data too. For select 12 every other bit of the 128
+reads zero, and so does every other word address.
 
 After a successful update matrix bank i mod 4 holds, for row i:
 
@@ -502,13 +537,15 @@ Resets
 ------
 
 Both resets must be held low for at least 16 ns, with both clocks running.
-They can be applied alone or together, in any order. A reset acts at once in
-its own domain. The other domain sees it through a two-flop synchronizer,
-within three of its own clock cycles on assertion as on release, so that
-logic that keeps running never sees a reset change between two of its clock
-edges. For the same reason ``link_in_ready``, ``link_out_valid`` and
-``link_out_data`` change only just after a ``fabric_clk`` edge, except that
-``fabric_rst_n`` drops ``link_in_ready`` and ``link_out_valid`` at once.
+They can be applied alone or together, in any order. ``compute_rst_n`` acts
+at once in the compute domain. The fabric domain sees ``fabric_rst_n``, and
+each domain sees the other's pin, through a two-flop synchronizer, within
+three of its own clock cycles on assertion as on release, so that logic that
+keeps running never sees a reset change between two of its clock edges. For
+the same reason ``link_in_ready``, ``link_out_valid`` and ``link_out_data``
+change only just after a ``fabric_clk`` edge. In releases 1.0 to 1.3
+``fabric_rst_n`` acts at once in the fabric domain and drops
+``link_in_ready`` and ``link_out_valid`` at once.
 
 The link closes within three ``fabric_clk`` cycles of either reset falling:
 ``link_in_ready`` goes low, and nothing that was in the link FIFOs is
@@ -537,7 +574,12 @@ reopens at most 16 ``fabric_clk`` cycles after the later reset rises.
        the whole WRITE again
    * - outbound packet
      - the word on the port, and those that reach it until the link closes,
-       are sent unchanged, the rest of the packet as zero words, then ABORTED
+       are sent unchanged. A packet cut short is finished with zero words
+       and followed by ABORTED, and a packet all of whose words reached the
+       port is not cut and gets no ABORTED. COEFFS counts as a packet of its
+       own here, so a cut COEFFS is followed by ABORTED alone, and a whole
+       COEFFS by its UPDATE_DONE only if that word reached the port before
+       the link closed, otherwise by nothing
      - from release 1.2 kept, and sent whole once the link reopens unless
        every word of it was taken before the reset, as given below. Releases
        1.0 and 1.1 abandon it and start the next packet with a header, and
@@ -546,7 +588,9 @@ reopens at most 16 ``fabric_clk`` cycles after the later reset rises.
      - reset
      - kept
 
-``link_out_valid`` is low while ``fabric_rst_n`` is low. A compute reset that
+``link_in_ready`` and ``link_out_valid`` are low from just after edge c of a
+fabric reset (section Packets across a fabric reset) until the link reopens.
+A compute reset that
 cuts an outbound packet causes exactly one ABORTED packet. A packet has
 started once its header is on the port. A packet that was queued but not
 started when the link closed for a compute reset is lost without ABORTED, and
@@ -559,13 +603,22 @@ flags are clear.
 Packets across a fabric reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From release 1.2 no outbound packet is lost or sent twice across a fabric
-reset. Let edge r be the first rising edge of ``fabric_clk`` at which
-``fabric_rst_n`` is low. A word is taken at an edge when ``link_out_valid``
-and ``link_out_ready`` are both high at that edge, so edge r - 1 is the last
-edge at which a word can be taken.
+From release 1.4 no outbound packet is lost or sent twice across a fabric
+reset, at any phase of the reset against the clocks. A word is taken at an
+edge when ``link_out_valid`` and ``link_out_ready`` are both high at that
+edge, and accepted when ``link_in_valid`` and ``link_in_ready`` are. The
+port closes at edge c, the second ``fabric_clk`` edge at which the block's
+synchronizer holds ``fabric_rst_n`` low. Edge c is the last edge at which a
+word can be taken or accepted, and ``link_in_ready`` and ``link_out_valid``
+are low from just after it. Let edge r be the first rising edge of
+``fabric_clk`` at which the pin is low. Edge c is then edge r + 1, or edge
+r + 2 when the pin falls less than 0.55 ns before edge r, or edge r when it
+falls less than 0.2 ns after edge r - 1, because the pin's path to the
+synchronizer may take up to 0.6 ns and the synchronizer's clock arrives 0.1
+to 0.2 ns after the clock pin's edge. Edge c comes 1.8 to 4.6 ns after the
+fall.
 
-* A packet all of whose words were taken at edges before r is not sent
+* A packet all of whose words were taken at edges up to c is not sent
   again.
 * Every other packet that the block had queued, whether not started or cut,
   is sent whole, exactly once, after the link reopens. Its words are those it
@@ -575,30 +628,29 @@ This holds for every reply (STATUS_REPLY, READ_DATA, BUSY, NO_CAPTURE and
 BAD_COMMAND), for CAPTURE_DONE and PIVOT_ERROR, and for COEFFS with its
 UPDATE_DONE, which count as one packet that ends with UPDATE_DONE. Until
 UPDATE_DONE has been taken, coefficients unsent stays set, the coefficients
-stay in their memories, UPDATE is refused with BUSY and a READ waits. The
-outcome is exact at the ports for every phase of the reset against the
-clocks.
+stay in their memories, UPDATE is refused with BUSY and a READ waits.
+Releases 1.2 and 1.3 close the port as the pin falls, which the port can
+show after an edge at which the block has already seen it, so they can send
+a packet again whose last word was taken at edge r.
 
 After the link reopens, replies leave in the order of their commands, COEFFS
 is followed directly by its UPDATE_DONE, and other packets that wait at the
 same time leave in any order. Releases 1.0 and 1.1 lose the packets whose
 words had reached the outbound link FIFO.
 
-A command that ran is dated by the edge at which its header was accepted,
-that is, when ``link_in_valid`` and ``link_in_ready`` were both high at that
-edge. Edge r - 1 is the last edge at which a word can be accepted, and a
-command that did not run is lost, so send it again.
+A command that ran is dated by the edge at which its header was accepted.
+A command that did not run is lost, so send it again.
 
 .. list-table::
    :header-rows: 1
 
    * - Header accepted at
      - Command ran
-   * - edge r - 4 or earlier
+   * - edge c - 5 or earlier
      - yes, unless it or a command ahead of it may still have been held
-   * - edge r - 3 or r - 2
+   * - edge c - 4 or c - 3
      - either
-   * - edge r - 1
+   * - edge c - 2, c - 1 or c
      - no
 
 A command that gets a reply is held while the reply before it waits, and
@@ -612,17 +664,17 @@ taken:
 
    * - Last word of the reply before it, or of UPDATE_DONE for a READ, taken at
      - Command held at the reset
-   * - edge r - 4 or earlier, or no such packet waiting
+   * - edge c - 5 or earlier, or no such packet waiting
      - no
-   * - edge r - 3, r - 2 or r - 1
+   * - edge c - 4 to c - 1
      - either
-   * - not before edge r
+   * - edge c, or not taken
      - yes, and it did not run
 
 A command whose own reply header was on ``link_out`` (``link_out_valid``
-high) at an edge before r was not held either. The commands behind a command that may have been held may have run
-up to the last header accepted at edge r - 2, and none of them ran if it was
-held. A command that ran and gets a reply has that reply sent exactly once,
+high) at edge c or earlier was not held either. The commands behind a
+command that may have been held may have run up to the last header accepted
+at edge c - 3, and none of them ran if it was held. A command that ran and gets a reply has that reply sent exactly once,
 before the reset or after the link reopens, so from release 1.2 the replies
 tell you which of these commands ran.
 
@@ -641,7 +693,7 @@ Cut WRITE
 ~~~~~~~~~
 
 A WRITE cut by ``fabric_rst_n`` leaves the first k of its payload words
-written, for some k, because the words are written in order. Edge r and the
+written, for some k, because the words are written in order. Edge c and the
 accepted words are as in the section before.
 
 .. list-table::
@@ -649,20 +701,20 @@ accepted words are as in the section before.
 
    * - Payload word accepted at
      - Written
-   * - edge r - 4 or earlier
+   * - edge c - 5 or earlier
      - yes, unless a command ahead of it may still be held
-   * - edge r - 3 or r - 2
+   * - edge c - 4 or c - 3
      - either
-   * - edge r - 1
+   * - edge c - 2, c - 1 or c
      - no
 
 The words behind a held command (section Requests that meet) wait with it.
 A command that gets a reply (STATUS, READ, an unknown opcode, or a CAPTURE
 or UPDATE refused with BUSY or NO_CAPTURE) may still have been held if its
 reply header had not been on ``link_out`` (``link_out_valid`` high) at a
-``fabric_clk`` edge before edge r. The WRITE behind it can then be written
+``fabric_clk`` edge up to edge c. The WRITE behind it can then be written
 up to any point, from none of its words to the last one accepted at edge
-r - 2. From release 1.2 it is written not at all if the command ahead of it
+c - 3. From release 1.2 it is written not at all if the command ahead of it
 was held, as the section before gives. Replies keep the order of their
 commands, so only the last command ahead of the WRITE that gets a reply
 needs checking.

@@ -159,8 +159,9 @@ e = d * x, then h = 2 - e, then x = x * h.
 
 The result is not always the correctly rounded reciprocal. Over every
 fraction it is exact for 59% of values and at most 2 ulp off for the rest.
-A pivot of about 2^125 or more gets a reciprocal of +0, because the seed or
-the first step falls below the normal range. Such a pivot passes the pivot
+A pivot of 2^126 or more gets a reciprocal of +0, because its seed falls
+below the normal range, and so do the 254 largest pivots below 2^126 (from
+0x7E7FFF02), because the first step does. Such a pivot passes the pivot
 test and gives zero coefficients. It needs a LAMBDA of that size, because a
 converted Gram entry stays below 2^13.
 
@@ -325,15 +326,21 @@ Clocks, resets and modes
 asynchronous FIFOs of eight 64-bit words, with Gray-coded pointers through
 two-flop synchronizers. The clocks are asynchronous.
 
-Each reset pin is synchronized in its own domain by an asynchronous-assert,
-synchronous-release synchronizer, so the pin resets its domain at once. The
-other domain, whose logic keeps running, sees the pin through a plain
-two-flop synchronizer on assertion as well as release. A reset that entered
-running logic between its clock edges could close ``link_in_ready`` after the
-sender had sampled it high, or upset the compute side's command decoder in
-mid-word, so that the two ends no longer agreed on the words transferred.
-This departs from the architecture's first plan, which synchronized each pin
-in both domains with an asynchronous clear.
+``compute_rst_n`` is synchronized in the compute domain by an
+asynchronous-assert, synchronous-release synchronizer, so it resets that
+domain at once. Every other path from a reset pin goes through a plain
+two-flop synchronizer on assertion as well as release: ``fabric_rst_n`` into
+the fabric domain, and each pin into the other domain, whose logic keeps
+running. A reset that entered running logic between its clock edges could
+close ``link_in_ready`` after the sender had sampled it high, upset the
+compute side's command decoder in mid-word, or reach the count of packets
+taken at the port before the clock edge while it reached ``link_out_valid``
+only after it, so that the two ends no longer agreed on the words
+transferred. The link port, the taken count and the inbound FIFO's write
+therefore all read the fabric synchronizer's output, a register. This
+departs from the architecture's first plan, which synchronized each pin in
+both domains with an asynchronous clear, and releases 1.0 to 1.3 still
+cleared the fabric domain at once.
 
 Either pin closes the link within three cycles of the clock on the far side.
 Each side has a ready flag that it drops as it closes. A side clears its own
@@ -354,29 +361,41 @@ The link reopens after the release synchronizer, two edges to carry the
 compute flag across, one for the fabric flag and one for ``link_in_ready``,
 within seven ``fabric_clk`` cycles of the later release.
 
-A fabric reset cuts an inbound WRITE at a point that depends on the phase of
-the clocks, and the interface document bounds it by fabric edges, counted
-back from edge r, the first at which ``fabric_rst_n`` is low (section
-Resets). A word accepted at fabric edge a enters the inbound FIFO at edge
-a + 1, unless the fabric reset, which asserts at once, blocks the write. A
-word accepted at edge r - 1 therefore never enters it. The compute side sees
-the new write pointer through two flops, loads the word into the FIFO's
-output register on the next edge and writes it to its register on the edge
-after that, the fourth compute edge after the word entered. It sees the pin
-through its own two flops and closes after the second compute edge after
-the fall. A word is written when the second compute edge after it entered
-comes before the fall, which holds at every phase when the fall comes more
-than two compute periods (1.48 ns) later, and at none when it comes within
-one (0.74 ns).
+A fabric reset closes the port at an edge that depends on the phase of the
+fall, and the interface bounds what ran by fabric edges counted back from
+edge c, the last at which a word can be taken or accepted (section Resets).
+Let edge k be the first fabric edge at which the synchronizer's first flop
+holds the fall. Its second flop rises at edge k + 1, and ``link_in_ready``,
+``link_out_valid`` and the inbound FIFO's write enable fall just after it, so
+c = k + 1. The pin's path to the first flop is bounded at 600 ps, and on
+release 1.4's layout the flop's clock arrives 98 to 193 ps after the clock
+pin's edge (FF early to SS late). The first flop therefore holds the fall at
+its clock 0 to 2.52 ns after the fall, and edge c comes 1.81 to 4.52 ns after
+it. The compute side sees the pin through its own two flops, up to 0.6 ns
+later than the fabric side, and closes after the second compute edge after
+that.
 
-A word accepted at edge r - 2 enters up to 2 ns before the fall, so it can
-go either way. A word accepted at edge r - 3 enters 2 to 4 ns before it. That
-leaves 0.52 ns over two compute periods, less than the 600 ps that the
-crossing bound allows the pointer, so the interface counts this word as
-either way too. A word accepted at edge r - 4 enters more than 4 ns before
-the fall. That is 1.78 ns more than three compute periods, which allow a
-synchronizer one late cycle, and it covers the crossing bound and the
-insertion delay of ``fabric_clk``.
+A word accepted at fabric edge a enters the inbound FIFO at edge a + 1 if
+that edge is no later than c. The compute side sees the new write pointer
+through two flops, loads the word into the FIFO's output register on the
+next edge and writes it to its register on the edge after that, the fourth
+compute edge after the word entered. A word is written when the second
+compute edge after it entered comes before the compute side's synchronizer
+holds the fall, which holds at every phase when that comes more than three
+compute periods and the pointer's 600 ps bound (2.82 ns) later, and at none
+when it comes within one compute period (0.74 ns).
+
+A word accepted at edge c never enters the FIFO, and one accepted at edge
+c - 1 enters it at edge c, at least 1.81 ns after the fall. A word accepted
+at edge c - 2 enters at edge k, with the clock of the fabric synchronizer,
+which by then holds the fall, and the compute side's synchronizer holds it
+at most 0.6 ns and the skew of the two fabric flops (3 ps) later, within one
+compute period. None of the three is written. A word accepted at edge c - 3
+enters 2 ns earlier, up to 2 ns before the fall, and can go either way. A
+word accepted at edge c - 4 enters at least 1.38 ns before the fall, less
+than 2.82 ns, so the interface counts it as either way too. A word accepted
+at edge c - 5 enters at least 3.38 ns before the fall, 0.56 ns more than
+2.82 ns, so it is written at every phase.
 
 A command that waits for its reply keeps the words behind it in the FIFO.
 Once it is decoded, its reply header needs at least two compute cycles and
@@ -392,9 +411,11 @@ serve, because the FIFO's output register and the framing's port register
 take words before they are on the port. The framing marks the word on the
 port that ends a packet, and the fabric side counts the packets whose last
 word is taken (``link_out_valid`` and ``link_out_ready`` high), in a 2-bit
-Gray count. COEFFS and its UPDATE_DONE count as one packet, because the
-compute side sends and keeps them as one. ``fabric_rst_n`` does not clear the
-count, so a packet taken at edge r - 1 still counts. It is cleared with the
+Gray count. The count and the port read the same registers, so a word is
+counted exactly when the port shows it taken. COEFFS and its UPDATE_DONE
+count as one packet, because the compute side sends and keeps them as one.
+``fabric_rst_n`` does not clear the count, so a packet taken at edge c still
+counts. It is cleared with the
 FIFO's read side while the compute flag reads low, and the compute side
 reads it through a two-flop synchronizer that is cleared with the FIFO's
 write side while the fabric flag reads low.
@@ -408,8 +429,8 @@ again from its slot, whole, only after the link has closed and reopened, and
 a slot that was cut or whose packet the count does not show is sent again.
 
 The compute side judges the slots when it sees the fabric flag low, and the
-count is final by then. The count changes last at edge r - 1 and the fabric
-flag falls at edge r, a fabric period (2 ns) later. With the 600 ps bound on
+count is final by then. The count changes last at edge c and the fabric
+flag falls at edge c + 1, a fabric period (2 ns) later. With the 600 ps bound on
 the count's crossing, the count reaches its synchronizer at least 1.4 ns,
 more than one compute period, ahead of the flag, so the synchronizer holds
 the new count, even after a late cycle, by the edge at which it first shows
@@ -420,23 +441,83 @@ after the judgment.
 
 A command that needs a reply is held until the reply before it has been
 taken, so with ``link_out_ready`` held the link stalls behind the second such
-command. A reply slot can free only after the count shows its last word, so
-a command whose previous reply was not taken before edge r never ran. A last
-word taken at edge t reaches the count's synchronizer within 0.6 ns, shows
-at its output two compute edges later, or three after a late cycle, frees
-the slot on the next edge and lets the held command queue its reply on the
-edge after that. That is at most 0.6 ns and five compute periods (4.3 ns)
-after edge t. The compute side stops decoding one compute period after the
-edge at which its own synchronizer first holds the fall, so at least
-0.74 ns after edge r - 1. A command is therefore released in time when
-edge t comes more than 3.56 ns before edge r - 1, which holds from edge
-r - 3 on with 0.44 ns to spare. The interface counts edge r - 3 as either
-way, as for a WRITE word, and gives edge r - 4, which leaves 2.44 ns for the
-insertion delay of ``fabric_clk`` and the crossing. A READ waits for
-UPDATE_DONE through the same count and slot, with the same timing. The path
-from a queued reply to ``link_out`` is that of releases 1.0 and 1.1, so a
-reply header seen on ``link_out`` before the fall still shows that its
-command no longer held the words behind it.
+command. A reply slot can free only after the count shows its last word. A
+last word taken at edge t changes the count with the fabric clock, at most
+0.19 ns after the edge, reaches the count's synchronizer within 0.6 ns,
+shows at its output two compute edges later, or three after a late cycle,
+frees the slot on the next edge and lets the held command queue its reply
+on the edge after that, at most 4.49 ns after edge t. The compute side stops
+decoding one compute period after the edge at which its own synchronizer
+first holds the fall, at least 0.74 ns after the fall and so at least
+3.78 ns before edge c. A command is therefore released in time when edge t
+comes more than 8.27 ns before edge c, which holds from edge c - 5 on with
+1.73 ns to spare, and the interface counts edges c - 4 to c - 1 as either
+way. A last word taken at edge c frees the slot at least 1.58 ns after the
+edge, two compute edges after the count reaches its synchronizer, while the
+compute side stops decoding at most 0.6 ns and four compute periods after
+the fall, 1.01 ns after edge c, so the command held behind it never ran. A
+READ waits for UPDATE_DONE through the same count and slot, with the same
+timing. The path from a queued reply to ``link_out`` is that of releases 1.0
+and 1.1, so a reply header seen on ``link_out`` up to edge c still shows
+that its command no longer held the words behind it.
+
+The framing raises ``link_in_ready`` only while the inbound FIFO and its own
+input register, with the word being accepted, hold at most seven words, so at
+most eight words wait behind a held command. A command released by the count
+runs on the fifth compute edge after the count settles, as above, and a READ
+then holds the decoder for two more edges while its word is read. The words
+behind it are decoded one a cycle, so the eighth is decoded on the fifteenth
+edge. A CAPTURE decoded there starts the capture writer on that edge and arms
+it on the next, at most 0.6 ns and sixteen compute periods (12.5 ns) after
+edge t, which the interface gives as 13 ns. A CAPTURE that was held itself
+goes ahead by the fifth edge and is armed on the next, within 5.1 ns. A
+CAPTURE with nothing held ahead of it enters the FIFO 2 ns after its header
+is accepted and is armed on the sixth compute edge after the pointer settles,
+7.0 ns after acceptance and well within the interface's 20 ns. The capture
+slot frees as the reply slot does, so a capture that completes while the
+CAPTURE_DONE before it waits queues its own at most 4.3 ns after the edge at
+which the port takes that one.
+
+A reply's header reaches ``link_out`` by the following path. A command enters
+the inbound FIFO 2 ns after its header is accepted, its pointer settles within
+0.6 ns, and the compute side decodes it on the fifth compute edge after that.
+A command other than a READ queues its reply on that edge. A
+READ reads its word on the next edge and queues its reply on the one after.
+The outbound engine loads the reply header on the next edge and pushes it on
+the edge after that, so a READ's reply header enters the outbound FIFO at
+most 2 + 0.6 + 9 x 0.74 = 9.3 ns after its command's header was accepted. The
+outbound pointer settles within 0.6 ns and shows on the fabric side two edges
+later, or three after a late cycle. The word moves into the FIFO's output
+register and into the framing's port register on the next two edges, and
+``link_out_valid`` is high with it at the edge after that, at most
+0.6 + 2 + 5 x 2 = 12.6 ns after the push. That is 21.9 ns for a READ and
+20.4 ns for any other reply. From the release of a held command the count's
+path replaces the inbound one, with 0.6 ns and nine compute periods to the
+push of a READ's reply, 19.9 ns in all. A READ that is the eighth word behind a
+CAPTURE or UPDATE that went ahead without a reply on the fifth edge is decoded
+on the thirteenth and its reply is pushed on the seventeenth, so its header
+is on ``link_out`` 0.6 + 17 x 0.74 + 12.6 = 25.8 ns after the release.
+
+The outbound engine sends the update's packets ahead of CAPTURE_DONE and a
+reply, and it fetches each coefficient from its bank in three compute cycles.
+A reply queued just as COEFFS starts is therefore pushed 99 compute cycles
+(73.3 ns) later than otherwise, while the port holds the 34 words of COEFFS
+and UPDATE_DONE for at least 68 ns, which adds 5.3 ns. A one-word event takes
+the engine two cycles and the port one, so it adds nothing. A command goes
+ahead without a reply only once no capture or update runs, so no COEFFS packet
+starts just as a reply behind it is queued. A COEFFS packet already under way
+follows the reply whose last word released the command, so all 34 of its
+words reach the port after the release and cover its fetches. The longest
+time is therefore a READ's reply queued just as COEFFS starts,
+21.9 + 5.3 = 27.2 ns, which the interface gives as 28 ns.
+
+After a fabric reset the compute side pushes the first kept packet at most
+0.6 ns and six compute periods (5.0 ns) after the fabric flag rises, and the
+flag rises at least one fabric period before edge o. That packet's header is
+on ``link_out`` at most 3.0 + 12.6 = 15.6 ns after edge o, and a reply behind
+a COEFFS packet sent again at most 21 ns after it. The part of the path that a
+reply had covered before the reset counts against the 28 ns as without a
+reset, so each fabric reset adds the time from edge c to 21 ns after edge o.
 
 A compute reset that overlaps a fabric reset clears the slots. The compute
 side sees the fabric flag rise through two flops, opens on the next edge,
@@ -467,10 +548,14 @@ gate. There is exactly one gating level.
    * - ``shift``
      - 10 ns
      - 10 ns
-     - 1
+     - timed as an input
 
 Fifteen scan chains run on ``compute_clk`` and one on ``fabric_clk``. No
-chain ends on a synchronizer's first stage.
+chain ends on a synchronizer's first stage. In ``shift`` the tester holds
+``scan_en`` high while it shifts and drops it for the capture cycle, so the
+mode times ``scan_en`` against ``compute_clk`` with its port budget rather
+than holding it by case analysis. Its paths to every scan flop, clock gate
+and memory wrapper are then checked for setup and hold at both corners.
 
 Port budgets
 ------------
