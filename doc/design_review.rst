@@ -517,11 +517,12 @@ below cover release 1.3.
      - The whole runs, the alignment runs and a full proof sweep do not fit
        one session.
      - serious, open
-     - The sweep is a make target of its own for each layout
-       (``eco12-drop-sweep``, ``eco13-drop-sweep``); make signoff runs
-       release 1.3's whole run at its worst cell found. The targets were not
-       run end to end, the recorded worst cells are not judged again by
-       make signoff, and make signoff from a clean checkout was not run.
+     - The sweep was a make target of its own for each layout
+       (``eco12-drop-sweep``, ``eco13-drop-sweep``, at commit 507e3b3);
+       make signoff runs release 1.4's whole run at release 1.3's worst
+       cell found. The targets were not run end to end, release 1.4's
+       layout was not swept, the recorded worst cells are not judged again
+       by make signoff, and make signoff from a clean checkout was not run.
      - Not covered yet.
    * - H6
      - Wider M8 over M7 wires changes their extraction; the superseded
@@ -533,3 +534,60 @@ below cover release 1.3.
        1.2.
      - Release 1.3's views, stage log and the run record Release 1.3: the
        grid ECO.
+
+Release 1.4 mends three faults of release 1.2's line that its checks could
+not show, and a fourth that the test of the first one found in the mend.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Case
+     - Failing case
+     - State
+     - Fix or rule
+     - Covered by
+   * - I1
+     - ``fabric_rst_n`` cleared the fabric reset synchronizer at once, and
+       ``link_out_valid`` and the taken count read the gated net. A fall
+       just before an edge reached the count before its clock and the pin
+       after the edge, so a receiver took a packet's last word that the
+       count missed, and the packet was sent again. The inbound FIFO's
+       write had the same race. A zero-delay simulation cannot show it.
+     - high, fixed
+     - The fabric domain takes the pin through a two-flop synchronizer
+       without a clear, so the port, the count and the FIFO write read one
+       register. The interface restates the tables from edge c, the last
+       open edge, and the plan derives them.
+     - Bench run ``reset_phase``, whose link host sees the port through
+       0.3 to 0.6 ns and sweeps the fall across the cycle: it fails on
+       release 1.2's RTL with packets received twice and passes on
+       release 1.4's.
+   * - I2
+     - With the mend of I1 the fabric flag falls two edges later, as late
+       as the compute side's close comes back, so the taken count could be
+       cleared in the cycle in which the compute side first saw the flag
+       low, and it judged every packet in flight as taken.
+     - high, fixed
+     - The count is cleared only while the fabric flag is already low.
+     - Bench runs ``reset_phase``, ``resend``, ``resend_update`` and
+       ``cut_write``, which failed on the mend without it.
+   * - I3
+     - The clock report marked a miss of the insertion or skew cap FAIL but
+       stopped only when run alone, and skipped a sink whose arrival it
+       could not read, so no make target could fail on the caps.
+     - medium, fixed
+     - A routed report that misses a cap, or cannot read a sink, stops its
+       stage, and make drops the stage's output. The tree stage's figures
+       come from placement estimates and are reported without a verdict.
+     - The derivative's tree stage stopped on a 61.6 ps skew estimate
+       before the estimates were taken out of the verdict; the report alone
+       exits 1 at a 300 ps insertion limit.
+   * - I4
+     - The shift constraints held ``scan_en`` at 1 by case analysis, so its
+       paths to the scan flops, clock gates and memory wrappers were timed
+       in no mode.
+     - medium, fixed
+     - ``scan_en`` is timed as an input in shift against its 3.0 ns and
+       0 ns budget at both corners.
+     - Sign-off's slack check on release 1.4 and on the derivative.

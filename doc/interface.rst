@@ -613,9 +613,9 @@ word can be taken or accepted, and ``link_in_ready`` and ``link_out_valid``
 are low from just after it. Let edge r be the first rising edge of
 ``fabric_clk`` at which the pin is low. Edge c is then edge r + 1, or edge
 r + 2 when the pin falls less than 0.55 ns before edge r, or edge r when it
-falls less than 0.2 ns after edge r - 1, because the pin's path to the
-synchronizer may take up to 0.6 ns and the synchronizer's clock arrives 0.1
-to 0.2 ns after the clock pin's edge. Edge c comes 1.8 to 4.6 ns after the
+falls less than 0.15 ns after edge r - 1, because the pin's path to the
+synchronizer may take up to 0.6 ns and the synchronizer's clock arrives 0.07
+to 0.15 ns after the clock pin's edge. Edge c comes 1.9 to 4.6 ns after the
 fall.
 
 * A packet all of whose words were taken at edges up to c is not sent

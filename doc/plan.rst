@@ -368,10 +368,10 @@ Let edge k be the first fabric edge at which the synchronizer's first flop
 holds the fall. Its second flop rises at edge k + 1, and ``link_in_ready``,
 ``link_out_valid`` and the inbound FIFO's write enable fall just after it, so
 c = k + 1. The pin's path to the first flop is bounded at 600 ps, and on
-release 1.4's layout the flop's clock arrives 98 to 193 ps after the clock
-pin's edge (FF early to SS late). The first flop therefore holds the fall at
-its clock 0 to 2.52 ns after the fall, and edge c comes 1.81 to 4.52 ns after
-it. The compute side sees the pin through its own two flops, up to 0.6 ns
+release 1.4's layout the flop's clock arrives 69 to 145 ps after the clock
+pin's edge (FF early to SS late). The first flop therefore holds the fall 0
+to 2.62 ns after it, and edge c, counted at the clock pin, comes 1.87 to
+4.56 ns after the fall. The compute side sees the pin through its own two flops, up to 0.6 ns
 later than the fabric side, and closes after the second compute edge after
 that.
 
@@ -386,10 +386,10 @@ compute periods and the pointer's 600 ps bound (2.82 ns) later, and at none
 when it comes within one compute period (0.74 ns).
 
 A word accepted at edge c never enters the FIFO, and one accepted at edge
-c - 1 enters it at edge c, at least 1.81 ns after the fall. A word accepted
+c - 1 enters it at edge c, at least 1.87 ns after the fall. A word accepted
 at edge c - 2 enters at edge k, with the clock of the fabric synchronizer,
 which by then holds the fall, and the compute side's synchronizer holds it
-at most 0.6 ns and the skew of the two fabric flops (3 ps) later, within one
+at most 0.6 ns and the skew of the two fabric flops (2 ps) later, within one
 compute period. None of the three is written. A word accepted at edge c - 3
 enters 2 ns earlier, up to 2 ns before the fall, and can go either way. A
 word accepted at edge c - 4 enters at least 1.38 ns before the fall, less
@@ -415,10 +415,10 @@ Gray count. The count and the port read the same registers, so a word is
 counted exactly when the port shows it taken. COEFFS and its UPDATE_DONE
 count as one packet, because the compute side sends and keeps them as one.
 ``fabric_rst_n`` does not clear the count, so a packet taken at edge c still
-counts. It is cleared with the
-FIFO's read side while the compute flag reads low, and the compute side
-reads it through a two-flop synchronizer that is cleared with the FIFO's
-write side while the fabric flag reads low.
+counts. It is cleared while the compute flag reads low and the fabric flag
+is already down, and the compute side reads it through a two-flop
+synchronizer that is cleared with the FIFO's write side while the fabric
+flag reads low.
 
 Each of the three outbound slots (update, capture, reply) takes a ticket when
 the last word of its packet is pushed, the number of packets pushed since the
@@ -434,28 +434,31 @@ flag falls at edge c + 1, a fabric period (2 ns) later. With the 600 ps bound on
 the count's crossing, the count reaches its synchronizer at least 1.4 ns,
 more than one compute period, ahead of the flag, so the synchronizer holds
 the new count, even after a late cycle, by the edge at which it first shows
-the flag low. The fabric side clears the count only after it has seen the
-compute flag low, which the compute side drops after seeing the pin, and the
-clear needs two more fabric edges and two compute edges to come back, well
-after the judgment.
+the flag low. The fabric side clears the count only at an edge after the
+one at which its flag fell, so the clear reaches the synchronizer at least
+1.4 ns after the flag does, and the compute side has judged by then. A fabric
+reset lowers the flag at edge c + 1, about as late as the compute side's
+close comes back through the compute flag, so without that wait the flag and
+the cleared count could reach the compute side in the same cycle.
 
 A command that needs a reply is held until the reply before it has been
 taken, so with ``link_out_ready`` held the link stalls behind the second such
 command. A reply slot can free only after the count shows its last word. A
 last word taken at edge t changes the count with the fabric clock, at most
-0.19 ns after the edge, reaches the count's synchronizer within 0.6 ns,
+0.15 ns after the edge, reaches the count's synchronizer within 0.6 ns,
 shows at its output two compute edges later, or three after a late cycle,
 frees the slot on the next edge and lets the held command queue its reply
-on the edge after that, at most 4.49 ns after edge t. The compute side stops
+on the edge after that, at most 4.45 ns after edge t. The compute side stops
 decoding one compute period after the edge at which its own synchronizer
 first holds the fall, at least 0.74 ns after the fall and so at least
-3.78 ns before edge c. A command is therefore released in time when edge t
+3.82 ns before edge c. A command is therefore released in time when edge t
 comes more than 8.27 ns before edge c, which holds from edge c - 5 on with
 1.73 ns to spare, and the interface counts edges c - 4 to c - 1 as either
-way. A last word taken at edge c frees the slot at least 1.58 ns after the
-edge, two compute edges after the count reaches its synchronizer, while the
-compute side stops decoding at most 0.6 ns and four compute periods after
-the fall, 1.01 ns after edge c, so the command held behind it never ran. A
+way. A last word taken at edge c frees the slot at least 1.55 ns after the
+edge, two compute periods after the count reaches its synchronizer, while
+the compute side stops decoding at most 0.6 ns and three compute periods
+after the fall, 0.95 ns after edge c, so the command held behind it never
+ran. A
 READ waits for UPDATE_DONE through the same count and slot, with the same
 timing. The path from a queued reply to ``link_out`` is that of releases 1.0
 and 1.1, so a reply header seen on ``link_out`` up to edge c still shows
