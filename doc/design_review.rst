@@ -559,10 +559,10 @@ not show, and a fourth that the test of the first one found in the mend.
        without a clear, so the port, the count and the FIFO write read one
        register. The interface restates the tables from edge c, the last
        open edge, and the plan derives them.
-     - Bench run ``reset_phase``, whose link host sees the port through
-       0.3 to 0.6 ns and sweeps the fall across the cycle: it fails on
-       release 1.2's RTL with packets received twice and passes on
-       release 1.4's.
+     - The reset-phase sweep in bench run ``resend``, whose link host sees
+       the port through 0.3 to 0.6 ns and sweeps the fall across the cycle:
+       it fails on release 1.2's RTL with packets received twice and passes
+       on release 1.4's.
    * - I2
      - With the mend of I1 the fabric flag falls two edges later, as late
        as the compute side's close comes back, so the taken count could be
@@ -570,8 +570,9 @@ not show, and a fourth that the test of the first one found in the mend.
        low, and it judged every packet in flight as taken.
      - high, fixed
      - The count is cleared only while the fabric flag is already low.
-     - Bench runs ``reset_phase``, ``resend``, ``resend_update`` and
-       ``cut_write``, which failed on the mend without it.
+     - Bench runs ``resend`` (with its reset-phase sweep),
+       ``resend_update`` and ``cut_write``, which failed on the mend without
+       it.
    * - I3
      - The clock report marked a miss of the insertion or skew cap FAIL but
        stopped only when run alone, and skipped a sink whose arrival it
