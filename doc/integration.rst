@@ -8,9 +8,8 @@ fabric reaches the packet link on the south edge. Each figure below names
 its run and commit as the README's table of targets does. Most come from
 release 1.0, built from a clean checkout of commit e8737d2 by ``make
 signoff`` and judged by the sign-off run ``release``.
-The README gives the state of sign-off. Releases 1.1, 1.2 and 1.3
-(sections Release 1.1, Release 1.2 and Release 1.3) change only what those
-sections list.
+The README gives the state of sign-off. Releases 1.1 to 1.4 (sections
+Release 1.1 to Release 1.4) change only what those sections list.
 
 Release 1.1
 -----------
@@ -213,6 +212,108 @@ firmware's view are release 1.2's (section Release 1.2).
      - as above
 
 The other figures of release 1.2 hold for release 1.3 unless this table
+gives them again.
+
+Release 1.4
+-----------
+
+Release 1.4 takes ``fabric_rst_n`` into the fabric domain through a two-flop
+synchronizer without a clear, so the link port, the count of packets taken
+at it and the inbound FIFO's write change at the same ``fabric_clk`` edge.
+At every phase of a fabric reset the block then counts exactly the words
+that the port showed taken, and no packet is sent twice (interface, section
+Packets across a fabric reset, which gives the edges at which the port
+closes and the tables that follow). Releases 1.2 and 1.3 can send a packet
+again whose last word the port showed taken at the edge after the pin fell.
+Release 1.4 also times ``scan_en`` in shift mode against its budget, where
+earlier releases held it by case analysis.
+
+Release 1.4 is laid out anew from release 1.2's function with this patch, by
+the release flow's scripts and settings, and then given release 1.3's M8
+edit (``make rel14``, in build/rel14/final). Its outline, pins, pin order,
+macro places, layers, blockages and supply grid are release 1.3's, and
+rel14/views/dpda.lef equals eco13/views/dpda.lef. Every cell stands
+elsewhere, so the chip takes every view again: the merged GDS, netlist,
+SPEF at both corners and SDC of each mode from build/rel14/final/views
+(``make rel14-views``), and the LEF and both Liberty views committed in
+rel14/views.
+
+The two flops of the new synchronizer replace the two of the old one, so
+48 flops stay out of the chains, as in release 1.2. The chains of release
+1.4 are:
+
+.. list-table:: Scan chains of release 1.4 (``make rel14-scan-shift``, 7b3a600)
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops in each
+     - ``scan_out`` gives
+   * - 0 to 6, 8 to 13
+     - ``compute_clk``
+     - 1,064
+     - what entered
+   * - 7, 14
+     - ``compute_clk``
+     - 1,065
+     - the complement of what entered
+   * - 15
+     - ``fabric_clk``
+     - 756
+     - what entered
+
+One change reaches firmware. After ``fabric_rst_n`` falls the port stays open
+for up to three more ``fabric_clk`` edges, until edge c, so your receiver
+must count a word taken or accepted at any edge at which the port showed
+it, even while the pin is low. The resynchronization procedure of release
+1.2 (section Release 1.2) stands, with the tables of the interface now
+counted from edge c.
+
+.. list-table:: Release 1.4 against release 1.3
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+     - Run, commit
+   * - Layout
+     - release 1.2's placement and routing with an M8 edit
+     - placed and routed anew (final DEF md5 e0632494), the same M8 edit
+     - ``make rel14``, 7b3a600
+   * - Placed cells, registers
+     - 92,390, 16,766
+     - 92,672, 16,766
+     - sign-off ``dpda_rel14``, dff94a3
+   * - ``compute_clk`` insertion delay at SS and FF
+     - 337.5 ps, 200.1 ps
+     - 326.8 ps, 195.7 ps
+     - scripts/clock_report.tcl in ``make rel14``, 7b3a600
+   * - ``compute_clk`` skew at SS and FF
+     - 30.7 ps, 16.7 ps
+     - 20.6 ps, 14.4 ps
+     - as above
+   * - Sign-off slack, setup at SS and hold at FF
+     - +25.3 ps, +6.1 ps
+     - +27.3 ps, +4.6 ps
+     - sign-off ``dpda_rel14``, dff94a3
+   * - ``scan_en`` in shift, setup at SS, hold at SS and FF
+     - not timed
+     - +5.76 ns, +94.4 ps and +56.1 ps
+     - as above
+   * - SLVT share
+     - 11.37%
+     - 10.65%
+     - ``make rel14-slvt``, 7b3a600
+   * - Power on the workload, TT
+     - 129.44 mW
+     - 129.45 mW (estimate)
+     - sign-off ``dpda_rel14``, dff94a3
+   * - Static drop at 39.43 um east, 6 um north, VDD and VSS
+     - 3.105%, not recorded
+     - 3.116%, 1.92% (estimate), over the limit on VDD
+     - as above
+
+The other figures of release 1.3 hold for release 1.4 unless this table
 gives them again.
 
 Outline and pins
@@ -615,6 +716,11 @@ in the SDC of each mode. The mean arrival is that of the port's clock.
      - asynchronous
      - as in ``func``
      - 
+
+In shift mode ``scan_en`` is timed as an input, so its switch between shift
+and capture meets the budget above at both corners on release 1.4 (section
+Release 1.4). Releases 1.0 to 1.3 hold it at 1 by case analysis there, and
+their shift-mode timing leaves its paths out.
 
 The SDC of both modes takes every input as driven by a BUFx2_ASAP7_75t_L
 and every output as driving 10 fF. The input nets carry 4 fF (capture

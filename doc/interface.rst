@@ -724,7 +724,11 @@ Scan
 
 With ``scan_en`` high every register except the flops of the reset and link
 synchronizers shifts, no memory is accessed and every clock gate is open.
-Releases 1.0 and 1.1 keep 44 synchronizer flops out of the chains, and release
-1.2 keeps 48, because the count of packets taken at the port crosses through a
-2-bit synchronizer of its own. Chains 0 to 14 run on ``compute_clk`` and chain 15 on ``fabric_clk``,
-with the chain lengths given in the integration notes. Scan chains end on plain registers, never on a synchronizer.
+Releases 1.0 and 1.1 keep 44 synchronizer flops out of the chains, and
+releases 1.2 to 1.4 keep 48, because the count of packets taken at the port
+crosses through a 2-bit synchronizer of its own. Chains 0 to 14 run on
+``compute_clk`` and chain 15 on ``fabric_clk``, with the chain lengths given
+in the integration notes. Scan chains end on plain registers, never on a
+synchronizer. From release 1.4 the switch of ``scan_en`` between shift and
+capture is timed against its budget (integration notes, section Port
+timing).

@@ -315,3 +315,29 @@ before the clock tree. A record of each run stands beside this table.
      - 0 (sign-off DRC passes)
      - 92,390
      - 14,415 cells, 55,980 die
+   * - 22-release-1.4
+     - dff94a3
+     - 3
+     - release 1.4, release 1.2's function with the fabric reset taken at
+       fabric_clk edges, laid out anew with release 1.3's M8 edit: own
+       checks and whole run (OPEN, the drop open at 3.116%); CI 35.5
+       minutes beside it
+     - sign-off +27.3
+     - 0
+     - sign-off +4.6
+     - none
+     - 0 (sign-off DRC passes)
+     - 92,672
+     - 14,407 cells, 55,980 die
+   * - 22-release-1.4
+     - dff94a3
+     - 8
+     - the eight-lane derivative laid out anew with release 1.4's function:
+       own checks and whole run (FAIL)
+     - sign-off +23.4
+     - 0
+     - sign-off +6.0
+     - none
+     - 0 (sign-off DRC passes)
+     - 114,341
+     - 17,902 cells, 60,996 die

@@ -21,20 +21,20 @@ dpda8,bench_lanes,8
 dpda8,bench_update_cycles,51403
 dpda8,bench_update_end_ns,39753
 dpda8,bench_update_start_ns,1627
-dpda8,cell_area_um2,17998.9
+dpda8,cell_area_um2,17902
 dpda8,core_area_um2,59912.4
 dpda8,die_area_um2,60996.2
-dpda8,excepted_endpoints,616
-dpda8,exceptions,26
-dpda8,hold_slack_ns,0.004585
+dpda8,excepted_endpoints,612
+dpda8,exceptions,25
+dpda8,hold_slack_ns,0.006025
 dpda8,max_delays_ns,0.6
 dpda8,period_ns,0.7407
-dpda8,power_mw,138.398
-dpda8,setup_slack_ns,0.028933
-dpda8,synth_cells,102194
-dpda8,timed_endpoints,81100
+dpda8,power_mw,136.945
+dpda8,setup_slack_ns,0.023415
+dpda8,synth_cells,101652
+dpda8,timed_endpoints,101007
 dpda8,update_cycles_over_bound,0.803172
-dpda8,wire_length_um,771108
+dpda8,wire_length_um,754555
 dpda_eco,bench_lanes,3
 dpda_eco,bench_update_cycles,119214
 dpda_eco,bench_update_end_ns,89933
@@ -89,3 +89,21 @@ dpda_eco13,synth_cells,81286
 dpda_eco13,timed_endpoints,68454
 dpda_eco13,update_cycles_over_bound,0.889657
 dpda_eco13,wire_length_um,636821
+dpda_rel14,bench_lanes,3
+dpda_rel14,bench_update_cycles,119214
+dpda_rel14,bench_update_end_ns,89933
+dpda_rel14,bench_update_start_ns,1627
+dpda_rel14,cell_area_um2,14406.8
+dpda_rel14,core_area_um2,54942.3
+dpda_rel14,die_area_um2,55980.4
+dpda_rel14,excepted_endpoints,612
+dpda_rel14,exceptions,25
+dpda_rel14,hold_slack_ns,0.004578
+dpda_rel14,max_delays_ns,0.6
+dpda_rel14,period_ns,0.7407
+dpda_rel14,power_mw,129.446
+dpda_rel14,setup_slack_ns,0.027291
+dpda_rel14,synth_cells,81629
+dpda_rel14,timed_endpoints,85197
+dpda_rel14,update_cycles_over_bound,0.889657
+dpda_rel14,wire_length_um,629106
