@@ -47,13 +47,15 @@ report_worst_slack -min
 report_tns
 
 # Repair at global route
-# Setup is repaired at SS and hold at FF, and the touched nets are routed again.
+# Setup is repaired at SS and hold at FF, and the touched nets are routed again. The nets
+# behind scan_en, which the functional constraints hold constant, get a repair of their own.
 set setup_margin 5
 set hold_margin 5
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
+repair_scan_enable_design
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion_file
 
@@ -70,6 +72,7 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $results_dir/5_1_grt_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_scan_enable_limits
 report_design_area
 write_db $results_dir/5_1_grt.odb
 
@@ -126,6 +129,7 @@ report_worst_slack -min
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
   -fields {slew cap fanout} -digits 1 > $results_dir/5_route_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_scan_enable_limits
 
 # Measure the routed clock
 set clock_report_tag 5_route

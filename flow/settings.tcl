@@ -121,6 +121,10 @@ set scan_enable_port scan_en
 set scan_out_buffer BUFx2_ASAP7_75t_L
 set scan_enable_buffer BUFx4f_ASAP7_75t_L
 set scan_enable_leaf_fanout 24
+# Slew margin, in percent of the limit, for the repair of the nets behind scan_en at global
+# route. Those routes read the scan-enable nets' slew up to 3 % under the extracted figure, and
+# no later repair sees those nets (see repair_scan_enable_design).
+set scan_enable_slew_margin 8
 # Two-flop synchronizers stay plain and out of the chains. They are found by name and, as a
 # fallback, by a data input that comes through buffers alone from the other clock.
 set synchronizer_patterns {*_sync.first_stage* *_sync.q*}
@@ -159,6 +163,32 @@ proc set_design_parasitics {} {
   # The platform leaves M8 and M9 without resistance, which stops grid analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Repair the nets behind the scan enable
+# The functional constraints hold scan_en at 0, and the timer gives a constant net no slew, so
+# repair_design passes every net behind scan_en by, in any stage that reads those constraints.
+# The port is freed for one repair of slew and capacitance and then held again. The margin
+# holds for every net in that repair; at global route of release 1.4 and the derivative only
+# nets behind scan_en read over 220 ps, and release 1.4's layout came out unchanged. Timing
+# repair never runs with the port free, because the functional clock would then time the
+# shift paths.
+proc repair_scan_enable_design {} {
+  set port [get_ports $::scan_enable_port]
+  unset_case_analysis $port
+  repair_design -slew_margin $::scan_enable_slew_margin
+  set_case_analysis 0 $port
+}
+
+# Report slew, capacitance and fanout limits with the scan enable free
+# Under the functional constraints the nets behind scan_en carry no slew, so they are reported
+# once more with the port free.
+proc report_scan_enable_limits {} {
+  set port [get_ports $::scan_enable_port]
+  unset_case_analysis $port
+  puts "limits with $::scan_enable_port free:"
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  set_case_analysis 0 $port
 }
 
 # Macro queries
