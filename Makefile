@@ -47,7 +47,7 @@ define refresh_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
 endef
 
-LAYOUT_COMMON := $(filter-out $(foreach stage,floorplan place cts route finish views grid_estimate drop_estimate,flow/$(stage).tcl),$(wildcard flow/*.tcl)) $(FUNC_SDC) $(SHIFT_SDC)
+LAYOUT_COMMON := $(filter-out $(foreach stage,floorplan place cts route finish views grid_estimate drop_estimate,flow/$(stage).tcl),$(wildcard flow/*.tcl)) tools/layout_hooks.tcl $(FUNC_SDC) $(SHIFT_SDC)
 
 $(STAMPS)/synth.md5: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/flow.mk FORCE
 	$(refresh_stamp)

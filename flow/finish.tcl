@@ -29,7 +29,7 @@ set violation_count [drt::detailed_route_num_drvs]
 puts "finish: $violation_count router violations after fill"
 set antenna_count [check_antennas -report_file $results_dir/6_final_antenna.rpt]
 puts "finish: $antenna_count antenna violations"
-set wiring_faults [check_wiring]
+set wiring_faults [layout_wiring_faults]
 puts "finish: $wiring_faults wiring faults"
 
 # Save the final layout

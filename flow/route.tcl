@@ -99,12 +99,12 @@ puts "route: [drt::detailed_route_num_drvs] router violations after the first ro
 # Hold into the macros' data pins reads a few ps worse on the extracted wires than on the
 # global routes, so the last hold repair is made here and routed again.
 set extraction_rules $platform_dir/rcx_patterns.rules
-repair_routed_timing -hold_margin 2 -extract_args [list -ext_model_file $extraction_rules]
+layout_repair_routed $extraction_rules 2
 detailed_route -check_only -output_drc $drc_file
 set violation_count [drt::detailed_route_num_drvs]
 puts "route: $violation_count router violations left"
 check_antennas -report_file $results_dir/5_route_antenna.rpt
-check_wiring
+puts "route: [layout_wiring_faults] wiring faults"
 
 # Save the routing before extraction
 # Extraction drops the router's patches, so the database and DEF are written first.

@@ -251,6 +251,10 @@ proc is_synchronizer_name {name} {
   return 0
 }
 
+# Router steps that OpenROAD has no command for
+# The routing and finishing stages call procs of this file, which a change of router replaces.
+source [setting_from_env LAYOUT_HOOKS $project_dir/tools/layout_hooks.tcl]
+
 # Settings of a derivative
 # A derivative built by these scripts names a file of its own settings in LAYOUT_SETTINGS,
 # which is read last and overrides the values above.
