@@ -148,7 +148,9 @@ dpda8-floorplan-check: $(DPDA8)/3_place.odb
 dpda8-slvt: $(DPDA8)/6_final.gds
 	tclsh scripts/slvt_share.tcl $(DPDA8)/6_final.def | tee $(DPDA8_REPORTS)/slvt.txt
 
-dpda8-pictures: $(DPDA8)/3_place.odb
+dpda8-pictures: $(DPDA8)/3_place.odb $(DPDA8)/6_final.gds
+	QT_QPA_PLATFORM=offscreen LAYOUT_SETTINGS=$(CURDIR)/$(DPDA8_SETTINGS) LAYOUT_FILE=$(DPDA8)/6_final.def PICTURE_WIDTH=800 PICTURE_FILE=$(DPDA8)/6_final.png \
+	  openroad -no_init -no_splash -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_SETTINGS=$(CURDIR)/$(DPDA8_SETTINGS) LAYOUT_FILE=$(DPDA8)/3_place.def PICTURE_FILE=$(DPDA8)/3_place.png \
 	  openroad -no_init -no_splash -exit scripts/picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_SETTINGS=$(CURDIR)/$(DPDA8_SETTINGS) LAYOUT_FILE=$(DPDA8)/3_place.def HEAT_MAP="Estimated Congestion (RUDY)" \
