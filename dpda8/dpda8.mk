@@ -22,7 +22,7 @@ DPDA8_LAYOUT_COMMON := $(filter-out $(FUNC_SDC) $(SHIFT_SDC),$(LAYOUT_COMMON)) $
 
 .PHONY: dpda8 dpda8-src dpda8-synth dpda8-floorplan dpda8-place dpda8-cts dpda8-route dpda8-finish dpda8-views \
         dpda8-equivalence dpda8-equivalence-route dpda8-xcheck dpda8-scan-shift dpda8-floorplan-check dpda8-slvt \
-        dpda8-clock-report dpda8-early dpda8-grid-estimate dpda8-pictures dpda8-power-sources dpda8-signoff dpda8-ir-alignments \
+        dpda8-clock-report dpda8-early dpda8-grid-estimate dpda8-pictures dpda8-power-sources dpda8-signoff \
         dpda8-ci-function dpda8-ci-flow dpda8-release dpda8-rules dpda8-rules-four-state
 
 dpda8: dpda8-finish
@@ -157,7 +157,7 @@ dpda8-pictures: $(DPDA8)/3_place.odb $(DPDA8)/6_final.gds
 	  PICTURE_FILE=$(DPDA8)/3_place_congestion.png openroad -no_init -no_splash -exit scripts/picture.tcl
 
 # Feed points of the assumed bump array on the derivative's routed grid
-DPDA8_BUMP_SHIFTS ?= 0,0 25,0 0,25 25,25 25,12.5
+DPDA8_BUMP_SHIFTS ?= 0,0 25,0 0,25 25,25 25,12.5 6.25,12.5 6.25,18.75 6.25,25
 dpda8-power-sources: $(DPDA8)/6_final.odb
 	for shift in $(DPDA8_BUMP_SHIFTS); do \
 	  python3 scripts/power_sources.py $(DPDA8)/6_final.def --pitch 50 --pad 16 --shift $${shift/,/ } \
@@ -169,13 +169,6 @@ DPDA8_SIGNOFF_JOBS ?= 4
 dpda8-signoff: dpda8-finish dpda8-views dpda8-equivalence dpda8-equivalence-route dpda8-xcheck dpda8-scan-shift \
                dpda8-floorplan-check dpda8-slvt dpda8-rules dpda8-rules-four-state
 	signoff run $(DPDA8_SIGNOFF) -j $(DPDA8_SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/dpda8
-	$(MAKE) dpda8-ir-alignments
-
-# Power and drop at the other alignments, two at a time
-# The whole run judges 25_25, which signoff/dpda8.toml names.
-dpda8-ir-alignments:
-	$(MAKE) ir-alignments SIGNOFF=$(DPDA8_SIGNOFF) SIGNOFF_OUT=$(SIGNOFF_OUT)/dpda8-ir IR_SHIFTS="0_0 25_0" SIGNOFF_JOBS=2
-	$(MAKE) ir-alignments SIGNOFF=$(DPDA8_SIGNOFF) SIGNOFF_OUT=$(SIGNOFF_OUT)/dpda8-ir IR_SHIFTS="0_25 25_12.5" SIGNOFF_JOBS=2
 
 # Function checks of the derivative, for CI
 dpda8-ci-function: $(DPDA8_SRC)/design.json

@@ -3,10 +3,13 @@ design = "build/dpda8/src/design.json"
 
 # The layout that the layout checks read, and the alignment of the assumed bump
 # array that the drop check reads (make dpda8-power-sources writes one file for each).
-# 25_25 gave the worst drop of the derivative's sweep (run record Eight-lane derivative: drop).
+# 6.25_18.75 gives the worst drop found on the derivative, on VSS at u_ht_mem_1 (run records
+# Static drop between the sweep's steps and Derivative: the scan enable's slew); it stands
+# in signoff/pending. The 12.5 um sweep's worst was 25_25 (run record Eight-lane derivative:
+# drop).
 [vars]
 layout = "6_final"
-bumps = "25_25"
+bumps = "6.25_18.75"
 
 [files]
 synth = "build/dpda8/1_synth.v"
