@@ -537,6 +537,8 @@ below cover release 1.3.
 
 Release 1.4 mends three faults of release 1.2's line that its checks could
 not show, and a fourth that the test of the first one found in the mend.
+The derivative's whole run on its layout with that mend found a fifth, in
+the flow.
 
 .. list-table::
    :header-rows: 1
@@ -592,3 +594,16 @@ not show, and a fourth that the test of the first one found in the mend.
      - ``scan_en`` is timed as an input in shift against its 3.0 ns and
        0 ns budget at both corners.
      - Sign-off's slack check on release 1.4 and on the derivative.
+   * - I5
+     - The functional constraints hold ``scan_en`` at 0, and the timer
+       gives a constant net no slew, so no repair of the flow saw the nets
+       behind it. The derivative's new layout had six pins of one such net,
+       made by the route stage's repair, at up to 255.3 ps at SS against
+       the 240 ps limit.
+     - medium, fixed
+     - The route stage frees ``scan_en`` for one slew and capacitance
+       repair at global route, with an 8% margin, and reports the limits
+       with the port free at global route and after extraction.
+     - Sign-off's electrical check on the derivative's layout (run record
+       Derivative: the scan enable's slew); release 1.4's layout came out
+       unchanged.

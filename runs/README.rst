@@ -341,3 +341,17 @@ before the clock tree. A record of each run stands beside this table.
      - 0 (sign-off DRC passes)
      - 114,341
      - 17,902 cells, 60,996 die
+   * - 23-dpda8-scan-enable-slew
+     - 824e74d, e17515c
+     - 8
+     - the derivative laid out anew with the scan enable's repair at global
+       route: own checks, the drop at six more alignments (over 3% on VSS
+       at 6.25 um east), whole runs at 25/25 (PASS) and at 6.25/18.75
+       (OPEN, the drop open)
+     - sign-off +23.3
+     - 0
+     - sign-off +6.0
+     - none
+     - 0 (sign-off DRC passes)
+     - 114,342
+     - 17,902 cells, 60,996 die

@@ -26,15 +26,15 @@ dpda8,core_area_um2,59912.4
 dpda8,die_area_um2,60996.2
 dpda8,excepted_endpoints,612
 dpda8,exceptions,25
-dpda8,hold_slack_ns,0.006025
+dpda8,hold_slack_ns,0.005967
 dpda8,max_delays_ns,0.6
 dpda8,period_ns,0.7407
-dpda8,power_mw,136.945
-dpda8,setup_slack_ns,0.023415
+dpda8,power_mw,136.946
+dpda8,setup_slack_ns,0.023265
 dpda8,synth_cells,101652
 dpda8,timed_endpoints,101007
 dpda8,update_cycles_over_bound,0.803172
-dpda8,wire_length_um,754555
+dpda8,wire_length_um,754543
 dpda_eco,bench_lanes,3
 dpda_eco,bench_update_cycles,119214
 dpda_eco,bench_update_end_ns,89933
