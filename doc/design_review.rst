@@ -538,7 +538,7 @@ below cover release 1.3.
 Release 1.4 mends three faults of release 1.2's line that its checks could
 not show, and a fourth that the test of the first one found in the mend.
 The derivative's whole run on its layout with that mend found a fifth, in
-the flow.
+the flow, and a sixth is a case that release 1.4's documents left out.
 
 .. list-table::
    :header-rows: 1
@@ -607,3 +607,17 @@ the flow.
      - Sign-off's electrical check on the derivative's layout (run record
        Derivative: the scan enable's slew); release 1.4's layout came out
        unchanged.
+   * - I6
+     - With the mend of I1 the fabric side has no asynchronous clear, so at
+       power-up the port shows the random state of the framing's registers
+       until edge c. The documents told the receiver to count every word
+       that the port showed while ``fabric_rst_n`` was low, so a random
+       header there could swallow the first real packets.
+     - medium, limit stated
+     - The interface (section Resets) and the integration notes (section
+       Release 1.4) tell the receiver and the sender to ignore the port
+       until the link first opens. The RTL is unchanged, because clearing
+       the port at once would bring back the race of I1.
+     - No test. The bench's link host starts to count words only after the
+       first reset, as the documents now ask, and the four-state check
+       allows the port three edges after power-on.

@@ -262,12 +262,15 @@ The two flops of the new synchronizer replace the two of the old one, so
      - 756
      - what entered
 
-One change reaches firmware. After ``fabric_rst_n`` falls the port stays open
-for up to three more ``fabric_clk`` edges, until edge c, so your receiver
-must count a word taken or accepted at any edge at which the port showed
-it, even while the pin is low. The resynchronization procedure of release
-1.2 (section Release 1.2) stands, with the tables of the interface now
-counted from edge c.
+One change reaches firmware. After ``fabric_rst_n`` falls on a running
+block the port stays open for up to three more ``fabric_clk`` edges, until
+edge c, so your receiver must count a word taken or accepted at any edge at
+which the port showed it, even while the pin is low. At power-up the port
+instead shows the random state of its registers until edge c, so ignore
+``link_out`` and send nothing on ``link_in`` until the link first opens,
+when ``link_in_ready`` rises after both resets have risen. The
+resynchronization procedure of release 1.2 (section Release 1.2) stands,
+with the tables of the interface now counted from edge c.
 
 .. list-table:: Release 1.4 against release 1.3
    :header-rows: 1

@@ -590,6 +590,11 @@ reopens at most 16 ``fabric_clk`` cycles after the later reset rises.
 
 ``link_in_ready`` and ``link_out_valid`` are low from just after edge c of a
 fabric reset (section Packets across a fabric reset) until the link reopens.
+From release 1.4, at power-up the port shows the random state of its
+registers until edge c, so ``link_out_valid`` and ``link_in_ready`` can be high with any word on
+``link_out_data``, and a four-state simulation shows them unknown. Ignore
+``link_out`` and send nothing on ``link_in`` until the link first opens,
+when ``link_in_ready`` rises after both resets have risen.
 A compute reset that
 cuts an outbound packet causes exactly one ABORTED packet. A packet has
 started once its header is on the port. A packet that was queued but not

@@ -245,6 +245,17 @@ What failed or went unchecked
   netlist ran the sweep. Delays on the link inputs were not modelled.
 * The rows c - 4 and c - 3 of the interface's tables are recorded by the
   bench, not asserted.
+* The interface and the integration notes of release 1.4 first gave no
+  rule for the port at power-up. The synchronizer has no clear, so until
+  edge c the port shows the power-up state of the framing's registers,
+  which the four-state check sees as x and allows for three edges. The
+  integration notes told the receiver to count every word that the port
+  showed while ``fabric_rst_n`` was low, so a random header there could
+  swallow the first real packets. Both documents now say to ignore the
+  port until the link first opens, and the RTL is unchanged. No run was
+  repeated for this. No bench drives the port before edge c at power-up,
+  because the bench's link host starts to count words after the first
+  reset.
 * Releases 1.0 to 1.3 were rebuilt here at commit 507e3b3 (``make eco13``
   and ``make finish``): releases 1.0 and 1.2 gave their released final
   layouts (md5 4202aac9 and 1c502203); release 1.1's final layout was not
